@@ -1,0 +1,437 @@
+.. ======================================================================
+.. spec.rst : harq_engine specification
+.. ======================================================================
+
+==============================
+harq_engine specification
+==============================
+
+1 Design
+========
+
+harq_engine is the hybrid-ARQ type-II soft-combining engine of the
+free-space optical link bridge. It receives soft bits from the demodulator
+on the west edge, combines every transmission of a HARQ process into that
+process's mother codeword in an SRAM soft buffer, and replays the combined
+codeword to the decoder on the east edge. In the other direction it takes
+mother codewords from the encoder (east), sends their first ten beats to the
+modulator (west), keeps the last six parity beats, and sends two more for
+every NACK from the far end. An eight-entry process table turns decoder
+verdicts into ACK/NACK and far-end NACKs into retransmissions. Software
+reaches the block over APB3 on its own clock.
+
+The block is closed on ASAP7 at 1.0 GHz with a long-life grade. It is one
+flat level, harq_engine, with seven SRAM macros. Ports, registers and the
+cycle behaviour seen at them are given in the interface document, which
+this specification does not repeat.
+
+2 Mother codeword and soft buffer
+=================================
+
+2.1 Rows and lanes
+------------------
+
+The mother codeword holds 1,024 LLRs in 16 rows of 64 lanes. A combined LLR
+is 6 bits, two's complement, saturating at -31 and +31, so a row is 384
+bits. Row r of process p is soft-buffer address 16p + r, which gives 128
+rows for eight processes. RV0 fills rows 0 to 9, and RV1, RV2 and RV3 fill
+rows 10 and 11, 12 and 13, and 14 and 15.
+
+2.2 Macros
+----------
+
+The soft buffer is six fakeregfile_128x64 two-port macros side by side in
+the row. Macro m holds row bits 64m+63 to 64m, so it holds lanes
+in the range 32m/3 to (32m+31)/3, with lanes 10, 21, 32, 42 and 53 split
+across two macros. Each macro has its own copy of the read and write address
+registers, so an address fans out to one macro only.
+
+The parity store is one fakeregfile_64x64 at address 8p + k, where k = 0
+to 5 holds encoder beats 10 to 15. Addresses with k = 6 and 7 are unused.
+
+Both macro types stand behind the wrapper sram_2p, with the project's own
+simulation model of the macro. A read and a write of one address at one
+edge return the old data in that model, and the design never uses the new
+data of such a read.
+
+2.3 Row-valid map
+-----------------
+
+A 128-bit map in flip-flops, 16 bits for each process, marks the rows that
+have been received since the process's last RV0 beat 0. It is read and
+updated in one stage, the row-map stage, when a beat is decoded. An RV0
+beat 0 clears the process's 16 bits there, and an accepted beat that is not
+erased sets its own bit. The old bit travels down the pipeline with the beat
+as its stale flag, so a stale row reads as zero in the combine. The replay
+sequencer reads the map from the register, so it sees the last beat's row
+one cycle after the row-map stage.
+
+3 Units
+=======
+
+The following table lists the units with their place in the floorplan.
+
+===============  ===========================================================  ================
+Unit             Function                                                     Placed
+===============  ===========================================================  ================
+rx_ingress       Ingress register, header check, row-valid map                 west band
+llr_weight       64 multiplies of a 4-bit LLR by the weight, scaled to 6 bits  west band
+lane_rotator     64-lane, 6-bit rotator                                        west band
+combine_lanes    64 saturating read-add-write lanes with stale zeroing         central channel
+soft_buffer      Six macro wrappers with per-macro address registers           two columns
+replay_feed      Replay sequencer, forwarding merge, output FIFO, dec register  channel, east
+tx_path          Encoder input, parity store, retransmission, tx register      south band
+proc_ctrl        Receive and transmit process tables, timers, feedback queue   north of channel
+apb_regs         APB3 slave, configuration, counter copies, interrupt          north edge
+cdc_bridge       Request and acknowledge loop between the clocks               north edge
+cdc_sync         Synchronizer wrapper (2 or 3 stages)                          with its user
+rst_sync         Reset synchronizer wrapper                                    with its user
+clk_gate         ICG wrapper                                                   with its bank
+sram_2p          Macro wrapper                                                 with its macro
+===============  ===========================================================  ================
+
+The combine width LANES is 64, as planned. The 32-lane variant, in which a
+beat takes two read-add-write passes of half a row, is not built.
+
+4 Receive pipeline
+==================
+
+4.1 Cycle table
+---------------
+
+The following table gives the receive pipeline, counted from the cycle in
+which the last beat of a transmission is on the rx_* ports.
+
+=====  ==========================================================  ================================
+Cycle  Combine path                                                Replay path
+=====  ==========================================================  ================================
+0      Beat captured by the ingress register
+1      Row-map stage, acceptance, read address registered,
+       weighting registered                                        Last beat seen, replay queued
+2      Macro samples the address, rotation registered              First replay address registered
+3      Read data, stale zeroing, saturating add, result registered Macro samples the replay address
+4      Row written from the result register                        Read data, merge, dec register
+5                                                                  dec_valid at the east edge
+=====  ==========================================================  ================================
+
+The replay latency is 5 cycles, within the limit of 6. Both paths take the
+macro's read data through their logic in the cycle in which it appears,
+with no read-data register.
+
+4.2 Read port
+-------------
+
+The read address register of each macro loads one address per cycle. A beat
+in the row-map stage loads it for its combine read, and the replay sequencer
+uses every other cycle. Because beats are at least three cycles apart, the
+combine takes at most one cycle in three.
+
+4.3 Forwarding
+--------------
+
+A beat in cycle 0 writes its row at the edge that ends cycle 4, and the next
+beat, in cycle 3 or later, samples its read address at the edge that ends
+cycle 5 or later. A combine read therefore always sees every earlier write,
+and the combine path needs no forwarding. This was confirmed by the pipeline
+model (section 10).
+
+A replay read can meet a combine write of its own row. When the first row
+of a replay is the last beat's row, the read is sampled at the end of cycle
+3 while the write lands at the end of cycle 4, and the row is in the result
+register. When it is the second row, the read is sampled on the edge that
+writes it. The replay merge therefore takes the newest of three sources:
+the result register (a write in flight), a one-entry last-write register
+(the write that landed on the edge that sampled the read) and the macro
+data. Its selects are computed in the cycle before the data, from the
+registered read address and the registered addresses of the two writes.
+
+4.4 Output FIFO
+---------------
+
+The replay sequencer registers a read address only when the output FIFO and
+the dec register together have space for every read in flight. The FIFO has
+four entries and is bypassed when empty, so an uncontended replay sends one
+row per cycle. With dec_ready low the reads stop after the space is taken,
+and no beat is lost.
+
+5 Process control
+=================
+
+5.1 Receive side
+----------------
+
+Each receive process has a state, the RV last taken, the last beat index
+taken in that RV, the codeword's new-data indicator (NDI), an acknowledged
+flag, a 2-bit replay tag and a 16-bit timer. Receive states are IDLE,
+RECEIVING, AWAIT_VERDICT and AWAIT_RETX. Reset leaves every process IDLE
+and unacknowledged.
+
+The following table gives the receive side's response to a beat that has
+passed the header check. A new beat is an RV0 beat 0. "Higher" means an RV
+above the RV last taken, "same" means the RV last taken with a beat index
+above the last one taken, and "NDI ok" means the beat's NDI equals the
+process's. A beat whose row is the last of its RV completes the
+transmission.
+
+=================  ====================================  ===========================================
+State              Beat                                  Action
+=================  ====================================  ===========================================
+any                new                                   Accept. Clear the map bits, take its NDI,
+                                                         abort the process's replay, RECEIVING
+IDLE               acknowledged, NDI ok, RV 1 to 3,      Not combined. On beat 1 send the ACK again
+                   beat 0 or 1                           for its RV
+IDLE               other                                 Drop, RX_UNEXPECTED
+RECEIVING          NDI ok, same or higher                Accept
+AWAIT_VERDICT      NDI ok, higher                        Accept, RECEIVING (the pending verdict
+                                                         is no longer taken)
+AWAIT_RETX         NDI ok, higher                        Accept, RECEIVING, timer stopped
+RECEIVING,         other                                 Drop, RX_UNEXPECTED
+AWAIT_VERDICT,
+AWAIT_RETX
+=================  ====================================  ===========================================
+
+An accepted beat that completes its transmission queues a replay,
+increments the replay tag and moves the process to AWAIT_VERDICT.
+
+The following table gives the response to a verdict with a matching tag in
+AWAIT_VERDICT. An empty replay (section 4.1 of the interface) acts as a
+failed verdict with the tag of the replay. A verdict in any other state or
+with another tag is dropped and counts in RX_UNEXPECTED.
+
+========  =========  ======================================================
+Verdict   RV taken   Action
+========  =========  ======================================================
+pass      any        ACK for the RV, IDLE, acknowledged
+fail      0 to 2     NACK for the RV, AWAIT_RETX, timer loaded with RX_TIMEOUT
+fail      3          NACK for the RV, IDLE, not acknowledged, RX_RELEASED
+========  =========  ======================================================
+
+In AWAIT_RETX the timer counts down once a cycle. When it reaches zero the
+process goes IDLE, not acknowledged, and RX_RELEASED counts.
+
+Several events for one process in one cycle act in this order: timer
+expiry, verdict, empty replay, beat. An event after the first sees the state
+that the earlier ones left.
+
+5.2 Transmit side
+-----------------
+
+Each transmit process has a state (IDLE, SENDING, ACTIVE), the RV last
+queued, a retransmission-queued flag, a count of parity beats written (0 to
+6), its NDI and a 16-bit timer. Reset leaves every process IDLE with NDI 0.
+
+The following table gives the transmit side's response to its events. Feedback is an
+fbi message for the process.
+
+=================  ======================================  =========================================
+State              Event                                   Action
+=================  ======================================  =========================================
+IDLE               encoder beat 0 given to it              SENDING, toggle NDI, RV 0, parity 0
+SENDING            its RV0 beat 9 is on tx_*                ACTIVE, timer loaded with TX_TIMEOUT
+SENDING, ACTIVE    encoder beat 10 to 15 written           Parity count plus 1
+SENDING, ACTIVE    codeword aborted                        IDLE, retransmission cancelled,
+                                                           TX_ABORTED
+ACTIVE             ACK for an RV not above the last        IDLE, retransmission cancelled
+ACTIVE, none       NACK for the last RV, RV 0 to 2         RV plus 1, queued, timer stopped
+queued
+ACTIVE, none       NACK for the last RV, RV 3               IDLE, TX_DROPPED
+queued
+ACTIVE, none       timer reaches zero                      As a NACK for the last RV
+queued
+ACTIVE             last beat of its retransmission sent    Not queued, timer loaded with TX_TIMEOUT
+any                other feedback                          Drop, FB_UNEXPECTED
+=================  ======================================  =========================================
+
+A queued retransmission of RV k waits until the parity count is at least
+2k, so it never sends parity that the encoder has not delivered.
+
+enc_ready is 0 at a codeword boundary while no transmit process is IDLE, so
+a ninth codeword never overwrites the parity of a busy process.
+
+5.3 Decisions taken
+-------------------
+
+The following table lists the points that the plan left open and what was
+decided, with the reason.
+
+=====================================  ======================================================
+Point                                  Decision
+=====================================  ======================================================
+Missed RV0 and a stale ACK             rx_ndi and tx_ndi carry a new-data indicator that
+                                       toggles per codeword of a process. An ACK is repeated
+                                       only for the acknowledged codeword's NDI.
+Late verdict of an old codeword        dec_tag and vrd_tag carry a replay tag, and a verdict
+                                       with another tag is dropped. A new codeword aborts the
+                                       process's replay with a dec_abort beat.
+Missed or erased retransmission        Any higher RV of the open codeword is taken, so one
+                                       lost RV does not block the next.
+Retransmission before its parity       A queued RV waits for its parity beats.
+Order of queued replays, feedback      Round-robin in process order.
+and retransmissions
+Reset assertion                        Synchronous through one stage after the synchronizer.
+=====================================  ======================================================
+
+6 Clocks, resets and test
+=========================
+
+6.1 Clocks
+----------
+
+The following table lists the clocks in each mode.
+
+=========  =========  ========  =====================
+Clock      Port       func      shift
+=========  =========  ========  =====================
+core_clk   core_clk   1.0 ns    10 ns
+apb_clk    apb_clk    10 ns     10 ns
+=========  =========  ========  =====================
+
+The two clocks are asynchronous. Every signal between them passes the
+request and acknowledge loop of cdc_bridge. A signal into core_clk passes a
+three-stage synchronizer, because of the 15-year life, and a signal into
+apb_clk passes two stages. The configuration and the counter snapshot are
+held stable while their request or acknowledge is in flight.
+
+6.2 Resets
+----------
+
+Each domain has its own reset input. rst_sync asserts its output
+asynchronously and releases it through the synchronizer stages (three in
+the core domain, two in the APB domain). A further flip-flop without
+asynchronous clear follows the synchronizer and drives every synchronous
+reset and clock-gate enable of the domain, so reset assertion is timed like
+its release, and no register sees it at a different edge from another.
+
+All flip-flops except those in rst_sync use synchronous reset, because
+ASAP7's scan flop has no asynchronous reset. The clock-gate wrapper enables
+its clock while its domain's reset is asserted, so a gated bank takes its
+reset. The minimum reset lengths of the interface document (16 core_clk
+cycles, 8 apb_clk cycles) cover the synchronizer, the extra stage and two
+reset edges on every register.
+
+6.3 Scan
+--------
+
+Full scan has 16 chains, 15 on core_clk flip-flops and one on apb_clk
+flip-flops, with scan_en and scan_mode. In shift mode scan_mode holds the
+resets inactive and scan_en drives the test enable of every clock gate.
+Chains are stitched by location after placement, and no chain ends on the
+first stage of a synchronizer.
+
+7 Constraints
+=============
+
+7.1 Port budgets
+----------------
+
+The following table gives the external delay of each port group in the
+functional mode, counted from the mean clock arrival at the registers.
+
+=======  =====  =========  ================
+Prefix   Edge   Direction  External delay
+=======  =====  =========  ================
+rx\_     west   in         450 ps
+fbi\_    west   in         500 ps
+tx\_     west   out        400 ps
+fbo\_    west   out        400 ps
+dec\_    east   out        500 ps
+dec\_    east   in         550 ps (dec_ready)
+vrd\_    east   in         550 ps
+enc\_    east   in         400 ps
+enc\_    east   out        500 ps (enc_ready)
+apb\_    north  both       5 ns
+=======  =====  =========  ================
+
+Every input is driven by BUFx4_ASAP7_75t_L and every output drives 5 fF. The
+setup uncertainty is 30 ps and the hold uncertainty 8 ps in both modes. In
+shift mode every port has 2 ns.
+
+7.2 Long-life set-up
+--------------------
+
+A build-time script over the installed kit writes the long-life set-up and
+only tightens it: a 1.05 late derate on every cell delay, data and clock,
+on top of the 5% OCV (10% on the macros, which have a typical view only);
+a maximum transition of 60 ps on data nets and 35 ps on clock nets at SS;
+and clock nets above the leaf buffers on M6 and M7.
+
+7.3 Derived budgets
+-------------------
+
+At SS with the aging derate a register-to-register path has 1000 - 30 = 970
+ps less clock-to-output and setup, so about 850 ps of logic. The macro read
+data appears 218 ps after the clock at typical, about 252 ps with the 10%
+derate and the aging derate, which leaves about 650 ps from the macro pins
+through the replay merge and across the right macro column to the dec
+register. An input with 450 ps of external delay leaves about 470 ps for the
+input buffer and wire to its first register, so every rx, fbi, vrd and enc
+input is registered at its edge before any logic.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+At 52% starting utilization the core is about 111 um wide and 145 um tall,
+1.3 times its width. The exact outline is fixed from the first synthesis
+and recorded in the run records.
+
+8.2 Placement
+-------------
+
+The soft buffer sits in two columns of three macros near the middle. The
+left column is mirrored so that its pins face east, the right column faces
+west, and a central channel of about 32 um lies between them. The channel
+holds about 1,430 um2 of cells (the combine lanes, the address registers,
+the replay merge, and about two hold buffers on each macro input), which
+keeps it near the block's utilization. Lanes 0 to 31 lie beside the left
+column and lanes 32 to 63 beside the right. The rotator and the weighting
+lie in the west band, about 31 um wide, between the rx pins and the channel.
+The output FIFO and the dec register lie at the east edge, and the 384-bit
+read data crosses the right column on M6. The parity macro and the transmit
+path run along the south band from the enc pins to the tx pins. The process
+tables sit north of the channel, and the APB logic along the north edge.
+Every macro keeps a halo for its pin escape and hold buffers.
+
+The following table gives the pin sides.
+
+=======  ===================================================
+Edge     Ports
+=======  ===================================================
+west     rx\_*, tx\_*, fbi\_*, fbo\_*
+east     dec\_*, vrd\_*, enc\_*
+north    apb\_*
+south    core_clk, core_rst_n, scan_en, scan_mode, scan_in, scan_out
+=======  ===================================================
+
+9 Clock tree and power
+======================
+
+core_clk enters at the middle of the south edge. Its trunk runs on M6 and
+M7 to the middle of the die and branches there, and only the leaf nets use
+lower layers. The macros' clock pins hang on the register tree. Each macro
+clock pin is 25 fF, so rclk and wclk each get their own strong leaf buffer.
+An ICGx1 meets 35 ps only up to about six clock pins, so banks above about
+30 flip-flops use the strongest ICG with a strong leaf buffer behind it.
+The targets are an insertion delay of 350 ps or less and a skew of 80 ps or
+less at every corner.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
+straps for the SoC connection. The macros join it by M5 straps over their
+M4 pins. Signals stay on M1 to M7. The block is fed at the SoC's bumps, 50
+um apart for each rail with the two rails offset by 25 um, as points on the
+M9 straps under each bump. The static drop limit is 3% per rail, with 1.5
+mW for each macro at full activity (an estimate).
+
+10 Verification
+===============
+
+The reference model (model/harq_model.py) implements sections 2, 4 and 5
+and the interface document at transaction level. The testbench is written
+from this specification and the interface document by someone other than
+the RTL's author. Two Murphi models (formal/) check the protocol (two
+processes, retries up to RV3, lost and late messages) and the combine
+pipeline with its forwarding and row-valid map. Their counterexamples
+become testbench runs. Scan shift is simulated through every chain, and a
+four-state simulation shows no control output unknown after reset.

@@ -26,65 +26,65 @@ outcome that is allowed there.
 
 The following table lists every port of harq_engine.
 
-================  =====  ===  ======  ==================================================
-Port              Width  Dir  Edge    Function
-================  =====  ===  ======  ==================================================
-core_clk          1      in   south   Core clock, 1.0 GHz
-core_rst_n        1      in   south   Core reset, active low, asynchronous assertion
-scan_en           1      in   south   Scan shift enable
-scan_mode         1      in   south   Scan mode (holds the resets inactive)
-scan_in           16     in   south   Scan chain inputs
-scan_out          16     out  south   Scan chain outputs
-rx_valid          1      in   west    Ingress beat valid
-rx_llr            256    in   west    64 LLRs of 4 bits, lane j in bits 4j+3:4j
-rx_pid            3      in   west    HARQ process
-rx_rv             2      in   west    Redundancy version
-rx_beat           4      in   west    Beat index within the transmission
-rx_ndi            1      in   west    New-data indicator of the codeword
-rx_erased         1      in   west    Fade erasure: the beat carries no information
-rx_weight         4      in   west    Link-quality weight, 0 to 15
-tx_valid          1      out  west    Modulator beat valid
-tx_data           64     out  west    Mother-codeword beat
-tx_pid            3      out  west    HARQ process
-tx_rv             2      out  west    Redundancy version
-tx_beat           4      out  west    Beat index within the transmission
-tx_ndi            1      out  west    New-data indicator of the codeword
-fbi_valid         1      in   west    Far-end feedback valid
-fbi_pid           3      in   west    Process that the feedback answers
-fbi_rv            2      in   west    RV that the feedback answers
-fbi_nack          1      in   west    1 for NACK, 0 for ACK
-fbo_valid         1      out  west    Feedback to the far end valid
-fbo_pid           3      out  west    Process that the feedback answers
-fbo_rv            2      out  west    RV that the feedback answers
-fbo_nack          1      out  west    1 for NACK, 0 for ACK
-dec_valid         1      out  east    Replay beat valid
-dec_ready         1      in   east    Decoder accepts the replay beat
-dec_data          384    out  east    Combined row, lane i in bits 6i+5:6i
-dec_pid           3      out  east    Process of the replay
-dec_row           4      out  east    Mother row of the beat
-dec_tag           2      out  east    Replay tag, returned on vrd_tag
-dec_last          1      out  east    Last beat of the replay
-dec_abort         1      out  east    With dec_last: the replay was cut short
-vrd_valid         1      in   east    Decoder verdict valid
-vrd_pid           3      in   east    Process of the verdict
-vrd_tag           2      in   east    Replay tag that the verdict answers
-vrd_pass          1      in   east    1 when the codeword decoded
-enc_valid         1      in   east    Encoder beat valid
-enc_ready         1      out  east    harq_engine accepts the encoder beat
-enc_data          64     in   east    Mother-codeword beat
-enc_beat          4      in   east    Beat index 0 to 15
-apb_clk           1      in   north   APB clock, 100 MHz
-apb_rst_n         1      in   north   APB reset, active low, asynchronous assertion
-apb_paddr         12     in   north   Byte address
-apb_psel          1      in   north   Select
-apb_penable       1      in   north   Access phase
-apb_pwrite        1      in   north   Write
-apb_pwdata        32     in   north   Write data
-apb_prdata        32     out  north   Read data
-apb_pready        1      out  north   Ready, always 1
-apb_pslverr       1      out  north   Error response
-apb_irq           1      out  north   Interrupt, active high, level
-================  =====  ===  ======  ==================================================
+===========  =====  ===  =====  ==============================================
+Port         Width  Dir  Edge   Function
+===========  =====  ===  =====  ==============================================
+core_clk     1      in   south  Core clock, 1.0 GHz
+core_rst_n   1      in   south  Core reset, active low, asynchronous assertion
+scan_en      1      in   south  Scan shift enable
+scan_mode    1      in   south  Scan mode (holds the resets inactive)
+scan_in      16     in   south  Scan chain inputs
+scan_out     16     out  south  Scan chain outputs
+rx_valid     1      in   west   Ingress beat valid
+rx_llr       256    in   west   64 LLRs of 4 bits, lane j in bits 4j+3:4j
+rx_pid       3      in   west   HARQ process
+rx_rv        2      in   west   Redundancy version
+rx_beat      4      in   west   Beat index within the transmission
+rx_ndi       1      in   west   New-data indicator of the codeword
+rx_erased    1      in   west   Fade erasure: the beat carries no information
+rx_weight    4      in   west   Link-quality weight, 0 to 15
+tx_valid     1      out  west   Modulator beat valid
+tx_data      64     out  west   Mother-codeword beat
+tx_pid       3      out  west   HARQ process
+tx_rv        2      out  west   Redundancy version
+tx_beat      4      out  west   Beat index within the transmission
+tx_ndi       1      out  west   New-data indicator of the codeword
+fbi_valid    1      in   west   Far-end feedback valid
+fbi_pid      3      in   west   Process that the feedback answers
+fbi_rv       2      in   west   RV that the feedback answers
+fbi_nack     1      in   west   1 for NACK, 0 for ACK
+fbo_valid    1      out  west   Feedback to the far end valid
+fbo_pid      3      out  west   Process that the feedback answers
+fbo_rv       2      out  west   RV that the feedback answers
+fbo_nack     1      out  west   1 for NACK, 0 for ACK
+dec_valid    1      out  east   Replay beat valid
+dec_ready    1      in   east   Decoder accepts the replay beat
+dec_data     384    out  east   Combined row, lane i in bits 6i+5:6i
+dec_pid      3      out  east   Process of the replay
+dec_row      4      out  east   Mother row of the beat
+dec_tag      2      out  east   Replay tag, returned on vrd_tag
+dec_last     1      out  east   Last beat of the replay
+dec_abort    1      out  east   With dec_last: the replay was cut short
+vrd_valid    1      in   east   Decoder verdict valid
+vrd_pid      3      in   east   Process of the verdict
+vrd_tag      2      in   east   Replay tag that the verdict answers
+vrd_pass     1      in   east   1 when the codeword decoded
+enc_valid    1      in   east   Encoder beat valid
+enc_ready    1      out  east   harq_engine accepts the encoder beat
+enc_data     64     in   east   Mother-codeword beat
+enc_beat     4      in   east   Beat index 0 to 15
+apb_clk      1      in   north  APB clock, 100 MHz
+apb_rst_n    1      in   north  APB reset, active low, asynchronous assertion
+apb_paddr    12     in   north  Byte address
+apb_psel     1      in   north  Select
+apb_penable  1      in   north  Access phase
+apb_pwrite   1      in   north  Write
+apb_pwdata   32     in   north  Write data
+apb_prdata   32     out  north  Read data
+apb_pready   1      out  north  Ready, always 1
+apb_pslverr  1      out  north  Error response
+apb_irq      1      out  north  Interrupt, active high, level
+===========  =====  ===  =====  ==============================================
 
 A transfer on a valid/ready pair happens in every cycle in which both are 1.
 The rx, fbi and vrd inputs have no ready. A beat that the block cannot take
@@ -291,24 +291,24 @@ read-only register are ignored without error.
 The following table gives the register map. Offsets are byte addresses;
 paddr bits 1 and 0 are ignored.
 
-======  ============  ====  ====  ===========  ========================================
-Offset  Name          Type  Core  Reset        Fields
-======  ============  ====  ====  ===========  ========================================
-0x000   ID            RO    no    0x48415251   Block identifier
-0x004   ROT_BASE      RW    no    0x00000000   [5:0] RV0, [13:8] RV1, [21:16] RV2, [29:24] RV3
-0x008   ROT_STEP      RW    no    0x00000000   [5:0] rotation step per beat
-0x00C   RX_TIMEOUT    RW    no    0x00000400   [15:0] receive timer, core_clk cycles
-0x010   TX_TIMEOUT    RW    no    0x00000400   [15:0] transmit timer, core_clk cycles
-0x014   STATUS        RO    no    0x00000000   [0] CORE_READY
-0x018   IRQ_STATUS    W1C   no    0x00000000   [5:0] one bit per counter, set when it moves
-0x01C   IRQ_ENABLE    RW    no    0x00000000   [5:0] apb_irq enables
-0x020   RX_DROPPED    RO    yes   0            [15:0] beats dropped by the header check
-0x024   RX_UNEXPECTED RO    yes   0            [15:0] beats and verdicts that a state does not expect
-0x028   RX_RELEASED   RO    yes   0            [15:0] receive processes released unacknowledged
-0x02C   TX_DROPPED    RO    yes   0            [15:0] transmit processes released after RV3
-0x030   TX_ABORTED    RO    yes   0            [15:0] encoder codewords aborted
-0x034   FB_UNEXPECTED RO    yes   0            [15:0] fbi messages dropped
-======  ============  ====  ====  ===========  ========================================
+======  ================  ====  ====  ==========  ======================================================
+Offset  Name              Type  Core  Reset       Fields
+======  ================  ====  ====  ==========  ======================================================
+0x000   ID                RO    no    0x48415251  Block identifier
+0x004   ROT_BASE          RW    no    0x00000000  [5:0] RV0, [13:8] RV1, [21:16] RV2, [29:24] RV3
+0x008   ROT_STEP          RW    no    0x00000000  [5:0] rotation step per beat
+0x00C   RX_TIMEOUT        RW    no    0x00000400  [15:0] receive timer, core_clk cycles
+0x010   TX_TIMEOUT        RW    no    0x00000400  [15:0] transmit timer, core_clk cycles
+0x014   STATUS            RO    no    0x00000000  [0] CORE_READY
+0x018   IRQ_STATUS        W1C   no    0x00000000  [5:0] one bit per counter, set when it moves
+0x01C   IRQ_ENABLE        RW    no    0x00000000  [5:0] apb_irq enables
+0x020   RX_DROPPED        RO    yes   0           [15:0] beats dropped by the header check
+0x024   RX_UNEXPECTED RO        yes   0           [15:0] beats and verdicts that a state does not expect
+0x028   RX_RELEASED       RO    yes   0           [15:0] receive processes released unacknowledged
+0x02C   TX_DROPPED        RO    yes   0           [15:0] transmit processes released after RV3
+0x030   TX_ABORTED        RO    yes   0           [15:0] encoder codewords aborted
+0x034   FB_UNEXPECTED RO        yes   0           [15:0] fbi messages dropped
+======  ================  ====  ====  ==========  ======================================================
 
 The six counters are kept in the core, saturate at 0xFFFF and are cleared
 by a core reset. The APB domain holds a copy, refreshed by the transfer loop
@@ -345,17 +345,17 @@ two stages.
 
 The following table gives what each reset does.
 
-==========  ======================================================================  ============
-Reset       Effect                                                                  Minimum
-==========  ======================================================================  ============
-core_rst_n  Clears every core register, the process tables, the row-valid map,      16 core_clk
+==========  ====================================================================  ===========
+Reset       Effect                                                                Minimum
+==========  ====================================================================  ===========
+core_rst_n  Clears every core register, the process tables, the row-valid map,    16 core_clk
             the counters and the shadow (to the reset values of section 7).
             enc_ready, dec_valid, tx_valid and fbo_valid are 0 from the second
             core_clk edge after assertion. After release, rx, fbi, vrd and
             encoder beats are ignored until the first transfer loop ends.
-apb_rst_n   Clears the APB registers and the fresh flag. The core keeps its        8 apb_clk
+apb_rst_n   Clears the APB registers and the fresh flag. The core keeps its       8 apb_clk
             shadow and keeps running. CORE_READY reads 0 until a loop completes.
-==========  ======================================================================  ============
+==========  ====================================================================  ===========
 
 The minimum lengths cover the synchronizer stages, the extra reset stage
 and two edges of synchronous reset on every register, clock-gated banks

@@ -71,24 +71,24 @@ one cycle after the row-map stage.
 
 The following table lists the units with their place in the floorplan.
 
-===============  ===========================================================  ================
-Unit             Function                                                     Placed
-===============  ===========================================================  ================
-rx_ingress       Ingress register, header check, row-valid map                 west band
-llr_weight       64 multiplies of a 4-bit LLR by the weight, scaled to 6 bits  west band
-lane_rotator     64-lane, 6-bit rotator                                        west band
-combine_lanes    64 saturating read-add-write lanes with stale zeroing         central channel
-soft_buffer      Six macro wrappers with per-macro address registers           two columns
-replay_feed      Replay sequencer, forwarding merge, output FIFO, dec register  channel, east
-tx_path          Encoder input, parity store, retransmission, tx register      south band
-proc_ctrl        Receive and transmit process tables, timers, feedback queue   north of channel
-apb_regs         APB3 slave, configuration, counter copies, interrupt          north edge
-cdc_bridge       Request and acknowledge loop between the clocks               north edge
-cdc_sync         Synchronizer wrapper (2 or 3 stages)                          with its user
-rst_sync         Reset synchronizer wrapper                                    with its user
-clk_gate         ICG wrapper                                                   with its bank
-sram_2p          Macro wrapper                                                 with its macro
-===============  ===========================================================  ================
+=============  =============================================================  ================
+Unit           Function                                                       Placed
+=============  =============================================================  ================
+rx_ingress     Ingress register, header check, row-valid map                  west band
+llr_weight     64 multiplies of a 4-bit LLR by the weight, scaled to 6 bits   west band
+lane_rotator   64-lane, 6-bit rotator                                         west band
+combine_lanes  64 saturating read-add-write lanes with stale zeroing          central channel
+soft_buffer    Six macro wrappers with per-macro address registers            two columns
+replay_feed    Replay sequencer, forwarding merge, output FIFO, dec register  channel, east
+tx_path        Encoder input, parity store, retransmission, tx register       south band
+proc_ctrl      Receive and transmit process tables, timers, feedback queue    north of channel
+apb_regs       APB3 slave, configuration, counter copies, interrupt           north edge
+cdc_bridge     Request and acknowledge loop between the clocks                north edge
+cdc_sync       Synchronizer wrapper (2 or 3 stages)                           with its user
+rst_sync       Reset synchronizer wrapper                                     with its user
+clk_gate       ICG wrapper                                                    with its bank
+sram_2p        Macro wrapper                                                  with its macro
+=============  =============================================================  ================
 
 The combine width LANES is 64, as planned. The 32-lane variant, in which a
 beat takes two read-add-write passes of half a row, is not built.
@@ -102,17 +102,17 @@ beat takes two read-add-write passes of half a row, is not built.
 The following table gives the receive pipeline, counted from the cycle in
 which the last beat of a transmission is on the rx_* ports.
 
-=====  ==========================================================  ================================
-Cycle  Combine path                                                Replay path
-=====  ==========================================================  ================================
+=====  ===========================================================  ================================
+Cycle  Combine path                                                 Replay path
+=====  ===========================================================  ================================
 0      Beat captured by the ingress register
 1      Row-map stage, acceptance, read address registered,
-       weighting registered                                        Last beat seen, replay queued
-2      Macro samples the address, rotation registered              First replay address registered
-3      Read data, stale zeroing, saturating add, result registered Macro samples the replay address
-4      Row written from the result register                        Read data, merge, dec register
-5                                                                  dec_valid at the east edge
-=====  ==========================================================  ================================
+       weighting registered                                         Last beat seen, replay queued
+2      Macro samples the address, rotation registered               First replay address registered
+3      Read data, stale zeroing, saturating add, result registered  Macro samples the replay address
+4      Row written from the result register                         Read data, merge, dec register
+5                                                                   dec_valid at the east edge
+=====  ===========================================================  ================================
 
 The replay latency is 5 cycles, within the limit of 6. Both paths take the
 macro's read data through their logic in the cycle in which it appears,
@@ -173,22 +173,20 @@ above the last one taken, and "NDI ok" means the beat's NDI equals the
 process's. A beat whose row is the last of its RV completes the
 transmission.
 
-=================  ====================================  ===========================================
-State              Beat                                  Action
-=================  ====================================  ===========================================
-any                new                                   Accept. Clear the map bits, take its NDI,
-                                                         abort the process's replay, RECEIVING
-IDLE               acknowledged, NDI ok, RV 1 to 3,      Not combined. On beat 1 send the ACK again
-                   beat 0 or 1                           for its RV
-IDLE               other                                 Drop, RX_UNEXPECTED
-RECEIVING          NDI ok, same or higher                Accept
-AWAIT_VERDICT      NDI ok, higher                        Accept, RECEIVING (the pending verdict
-                                                         is no longer taken)
-AWAIT_RETX         NDI ok, higher                        Accept, RECEIVING, timer stopped
-RECEIVING,         other                                 Drop, RX_UNEXPECTED
-AWAIT_VERDICT,
-AWAIT_RETX
-=================  ====================================  ===========================================
+===============  ================================  ==========================================
+State            Beat                              Action
+===============  ================================  ==========================================
+any              new                               Accept. Clear the map bits, take its NDI,
+                                                   abort the process's replay, RECEIVING
+IDLE             acknowledged, NDI ok, RV 1 to 3,  Not combined. On beat 1 send the ACK again
+                 beat 0 or 1                       for its RV
+IDLE             other                             Drop, RX_UNEXPECTED
+RECEIVING        NDI ok, same or higher            Accept
+AWAIT_VERDICT    NDI ok, higher                    Accept, RECEIVING (the pending verdict
+                                                   is no longer taken)
+AWAIT_RETX       NDI ok, higher                    Accept, RECEIVING, timer stopped
+other than IDLE  other                             Drop, RX_UNEXPECTED
+===============  ================================  ==========================================
 
 An accepted beat that completes its transmission queues a replay,
 increments the replay tag and moves the process to AWAIT_VERDICT.
@@ -198,13 +196,13 @@ AWAIT_VERDICT. An empty replay (section 4.1 of the interface) acts as a
 failed verdict with the tag of the replay. A verdict in any other state or
 with another tag is dropped and counts in RX_UNEXPECTED.
 
-========  =========  ======================================================
-Verdict   RV taken   Action
-========  =========  ======================================================
-pass      any        ACK for the RV, IDLE, acknowledged
-fail      0 to 2     NACK for the RV, AWAIT_RETX, timer loaded with RX_TIMEOUT
-fail      3          NACK for the RV, IDLE, not acknowledged, RX_RELEASED
-========  =========  ======================================================
+=======  ========  =========================================================
+Verdict  RV taken  Action
+=======  ========  =========================================================
+pass     any       ACK for the RV, IDLE, acknowledged
+fail     0 to 2    NACK for the RV, AWAIT_RETX, timer loaded with RX_TIMEOUT
+fail     3         NACK for the RV, IDLE, not acknowledged, RX_RELEASED
+=======  ========  =========================================================
 
 In AWAIT_RETX the timer counts down once a cycle. When it reaches zero the
 process goes IDLE, not acknowledged, and RX_RELEASED counts.
@@ -220,27 +218,25 @@ Each transmit process has a state (IDLE, SENDING, ACTIVE), the RV last
 queued, a retransmission-queued flag, a count of parity beats written (0 to
 6), its NDI and a 16-bit timer. Reset leaves every process IDLE with NDI 0.
 
-The following table gives the transmit side's response to its events. Feedback is an
-fbi message for the process.
+The following table gives the transmit side's response to its events.
+Feedback is an fbi message for the process, and "ACTIVE, idle" means ACTIVE
+with no retransmission queued.
 
-=================  ======================================  =========================================
-State              Event                                   Action
-=================  ======================================  =========================================
-IDLE               encoder beat 0 given to it              SENDING, toggle NDI, RV 0, parity 0
-SENDING            its RV0 beat 9 is on tx_*                ACTIVE, timer loaded with TX_TIMEOUT
-SENDING, ACTIVE    encoder beat 10 to 15 written           Parity count plus 1
-SENDING, ACTIVE    codeword aborted                        IDLE, retransmission cancelled,
-                                                           TX_ABORTED
-ACTIVE             ACK for an RV not above the last        IDLE, retransmission cancelled
-ACTIVE, none       NACK for the last RV, RV 0 to 2         RV plus 1, queued, timer stopped
-queued
-ACTIVE, none       NACK for the last RV, RV 3               IDLE, TX_DROPPED
-queued
-ACTIVE, none       timer reaches zero                      As a NACK for the last RV
-queued
-ACTIVE             last beat of its retransmission sent    Not queued, timer loaded with TX_TIMEOUT
-any                other feedback                          Drop, FB_UNEXPECTED
-=================  ======================================  =========================================
+===============  ====================================  ========================================
+State            Event                                 Action
+===============  ====================================  ========================================
+IDLE             encoder beat 0 given to it            SENDING, toggle NDI, RV 0, parity 0
+SENDING          its RV0 beat 9 is on tx_*             ACTIVE, timer loaded with TX_TIMEOUT
+SENDING, ACTIVE  encoder beat 10 to 15 written         Parity count plus 1
+SENDING, ACTIVE  codeword aborted                      IDLE, retransmission cancelled,
+                                                       TX_ABORTED
+ACTIVE           ACK for an RV not above the last      IDLE, retransmission cancelled
+ACTIVE, idle     NACK for the last RV, RV 0 to 2       RV plus 1, queued, timer stopped
+ACTIVE, idle     NACK for the last RV, RV 3            IDLE, TX_DROPPED
+ACTIVE, idle     timer reaches zero                    As a NACK for the last RV
+ACTIVE           last beat of its retransmission sent  Not queued, timer loaded with TX_TIMEOUT
+any              other feedback                        Drop, FB_UNEXPECTED
+===============  ====================================  ========================================
 
 A queued retransmission of RV k waits until the parity count is at least
 2k, so it never sends parity that the encoder has not delivered.
@@ -254,22 +250,22 @@ a ninth codeword never overwrites the parity of a busy process.
 The following table lists the points that the plan left open and what was
 decided, with the reason.
 
-=====================================  ======================================================
-Point                                  Decision
-=====================================  ======================================================
-Missed RV0 and a stale ACK             rx_ndi and tx_ndi carry a new-data indicator that
-                                       toggles per codeword of a process. An ACK is repeated
-                                       only for the acknowledged codeword's NDI.
-Late verdict of an old codeword        dec_tag and vrd_tag carry a replay tag, and a verdict
-                                       with another tag is dropped. A new codeword aborts the
-                                       process's replay with a dec_abort beat.
-Missed or erased retransmission        Any higher RV of the open codeword is taken, so one
-                                       lost RV does not block the next.
-Retransmission before its parity       A queued RV waits for its parity beats.
-Order of queued replays, feedback      Round-robin in process order.
+=================================  ======================================================
+Point                              Decision
+=================================  ======================================================
+Missed RV0 and a stale ACK         rx_ndi and tx_ndi carry a new-data indicator that
+                                   toggles per codeword of a process. An ACK is repeated
+                                   only for the acknowledged codeword's NDI.
+Late verdict of an old codeword    dec_tag and vrd_tag carry a replay tag, and a verdict
+                                   with another tag is dropped. A new codeword aborts the
+                                   process's replay with a dec_abort beat.
+Missed or erased retransmission    Any higher RV of the open codeword is taken, so one
+                                   lost RV does not block the next.
+Retransmission before its parity   A queued RV waits for its parity beats.
+Order of queued replays, feedback  Round-robin in process order.
 and retransmissions
-Reset assertion                        Synchronous through one stage after the synchronizer.
-=====================================  ======================================================
+Reset assertion                    Synchronous through one stage after the synchronizer.
+=================================  ======================================================
 
 6 Clocks, resets and test
 =========================
@@ -279,12 +275,12 @@ Reset assertion                        Synchronous through one stage after the s
 
 The following table lists the clocks in each mode.
 
-=========  =========  ========  =====================
-Clock      Port       func      shift
-=========  =========  ========  =====================
-core_clk   core_clk   1.0 ns    10 ns
-apb_clk    apb_clk    10 ns     10 ns
-=========  =========  ========  =====================
+========  ========  ======  =====
+Clock     Port      func    shift
+========  ========  ======  =====
+core_clk  core_clk  1.0 ns  10 ns
+apb_clk   apb_clk   10 ns   10 ns
+========  ========  ======  =====
 
 The two clocks are asynchronous. Every signal between them passes the
 request and acknowledge loop of cdc_bridge. A signal into core_clk passes a
@@ -327,20 +323,20 @@ first stage of a synchronizer.
 The following table gives the external delay of each port group in the
 functional mode, counted from the mean clock arrival at the registers.
 
-=======  =====  =========  ================
-Prefix   Edge   Direction  External delay
-=======  =====  =========  ================
-rx\_     west   in         450 ps
-fbi\_    west   in         500 ps
-tx\_     west   out        400 ps
-fbo\_    west   out        400 ps
-dec\_    east   out        500 ps
-dec\_    east   in         550 ps (dec_ready)
-vrd\_    east   in         550 ps
-enc\_    east   in         400 ps
-enc\_    east   out        500 ps (enc_ready)
-apb\_    north  both       5 ns
-=======  =====  =========  ================
+======  =====  =========  ==================
+Prefix  Edge   Direction  External delay
+======  =====  =========  ==================
+rx\_    west   in         450 ps
+fbi\_   west   in         500 ps
+tx\_    west   out        400 ps
+fbo\_   west   out        400 ps
+dec\_   east   out        500 ps
+dec\_   east   in         550 ps (dec_ready)
+vrd\_   east   in         550 ps
+enc\_   east   in         400 ps
+enc\_   east   out        500 ps (enc_ready)
+apb\_   north  both       5 ns
+======  =====  =========  ==================
 
 Every input is driven by BUFx4_ASAP7_75t_L and every output drives 5 fF. The
 setup uncertainty is 30 ps and the hold uncertainty 8 ps in both modes. In
@@ -396,14 +392,14 @@ Every macro keeps a halo for its pin escape and hold buffers.
 
 The following table gives the pin sides.
 
-=======  ===================================================
-Edge     Ports
-=======  ===================================================
-west     rx\_*, tx\_*, fbi\_*, fbo\_*
-east     dec\_*, vrd\_*, enc\_*
-north    apb\_*
-south    core_clk, core_rst_n, scan_en, scan_mode, scan_in, scan_out
-=======  ===================================================
+=====  ===========================================================
+Edge   Ports
+=====  ===========================================================
+west   rx\_*, tx\_*, fbi\_*, fbo\_*
+east   dec\_*, vrd\_*, enc\_*
+north  apb\_*
+south  core_clk, core_rst_n, scan_en, scan_mode, scan_in, scan_out
+=====  ===========================================================
 
 9 Clock tree and power
 ======================

@@ -139,7 +139,8 @@ sets its row's bit in the row-valid map and is combined:
 
 where sat31 clamps to -31 and +31, and old is 0 for a row whose bit was
 clear before the beat. An RV0 beat 0 clears the process's 16 bits first, so
-its row starts from zero. An accepted erased beat changes no row and no bit.
+its row starts from zero. An accepted erased beat changes no row and sets no bit, but an erased RV0
+beat 0 still clears the process's bits.
 
 3.4 Latency
 -----------

@@ -137,13 +137,17 @@ model (section 10).
 
 A replay read can meet a combine write of its own row. When the first row
 of a replay is the last beat's row, the read is sampled at the end of cycle
-3 while the write lands at the end of cycle 4, and the row is in the result
-register. When it is the second row, the read is sampled on the edge that
-writes it. The replay merge therefore takes the newest of three sources:
-the result register (a write in flight), a one-entry last-write register
-(the write that landed on the edge that sampled the read) and the macro
-data. Its selects are computed in the cycle before the data, from the
-registered read address and the registered addresses of the two writes.
+3 while the write lands at the end of cycle 4, so the row is still in the
+result register. When it is the second row, the read is sampled on the edge
+that writes it, and the macro returns the old row. The result register
+loads only for a combined beat and holds its row until the next one, which
+comes three cycles later at the earliest, so in both cases it still holds
+the new row when the read data appears. The replay merge therefore selects
+the result register when its address equals the read's, and the macro data
+otherwise. The select is computed in the cycle before the data from the
+registered read address and the registered addresses of the add and write
+stages. A separate last-write register, as first planned, would never be
+selected and is not built.
 
 4.4 Output FIFO
 ---------------

@@ -284,8 +284,9 @@ with the old codeword).
 
 The slave has no wait states: apb_pready is always 1, and each access takes
 the usual setup and access cycles. apb_pslverr is 1 in the access cycle of
-a read or write to an address that is not in the register map, and of a read
-of a core register (marked "core" below) while CORE_READY is 0. A write with
+a read or write to an address that is not in the register map, of a read or
+write of a core register (marked "core" below) while CORE_READY is 0, and of
+any access while the APB domain's own reset is asserted. A write with
 an error changes nothing. Read data of an unused bit is 0. Writes to a
 read-only register are ignored without error.
 

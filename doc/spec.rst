@@ -71,24 +71,26 @@ one cycle after the row-map stage.
 
 The following table lists the units with their place in the floorplan.
 
-=============  =============================================================  ================
-Unit           Function                                                       Placed
-=============  =============================================================  ================
-rx_ingress     Ingress register, header check, row-valid map                  west band
-llr_weight     64 multiplies of a 4-bit LLR by the weight, scaled to 6 bits   west band
-lane_rotator   64-lane, 6-bit rotator                                         west band
-combine_lanes  64 saturating read-add-write lanes with stale zeroing          central channel
-soft_buffer    Six macro wrappers with per-macro address registers            two columns
-replay_feed    Replay sequencer, forwarding merge, output FIFO, dec register  channel, east
-tx_path        Encoder input, parity store, retransmission, tx register       south band
-proc_ctrl      Receive and transmit process tables, timers, feedback queue    north of channel
-apb_regs       APB3 slave, configuration, counter copies, interrupt           north edge
-cdc_bridge     Request and acknowledge loop between the clocks                north edge
-cdc_sync       Synchronizer wrapper (2 or 3 stages)                           with its user
-rst_sync       Reset synchronizer wrapper                                     with its user
-clk_gate       ICG wrapper                                                    with its bank
-sram_2p        Macro wrapper                                                  with its macro
-=============  =============================================================  ================
+==============  =============================================================  ================
+Unit            Function                                                       Placed
+==============  =============================================================  ================
+rx_ingress      Ingress register, header check, row-valid map                  west band
+llr_weight      64 multiplies of a 4-bit LLR by the weight, scaled to 6 bits   west band
+lane_rotator    64-lane, 6-bit rotator                                         west band
+combine_lanes   64 saturating read-add-write lanes with stale zeroing          central channel
+soft_buffer     Six macro wrappers with per-macro address registers            two columns
+replay_feed     Replay sequencer, forwarding merge, output FIFO, dec register  channel, east
+tx_path         Encoder input, parity store, retransmission, tx register       south band
+tx_table        Transmit process table, timers, fbi register                   south band
+proc_ctrl       Receive process table, timers, feedback queue, fbo register    north of channel
+event_counters  Six saturating event counters                                  north edge
+apb_regs        APB3 slave, configuration, counter copies, interrupt           north edge
+cdc_bridge      Request and acknowledge loop between the clocks                north edge
+cdc_sync        Synchronizer wrapper (2 or 3 stages)                           with its user
+rst_sync        Reset synchronizer wrapper                                     with its user
+clk_gate        ICG wrapper                                                    with its bank
+sram_2p         Macro wrapper                                                  with its macro
+==============  =============================================================  ================
 
 The combine width LANES is 64, as planned. The 32-lane variant, in which a
 beat takes two read-add-write passes of half a row, is not built.
@@ -365,7 +367,11 @@ derate and the aging derate, which leaves about 650 ps from the macro pins
 through the replay merge and across the right macro column to the dec
 register. An input with 450 ps of external delay leaves about 470 ps for the
 input buffer and wire to its first register, so every rx, fbi, vrd and enc
-input is registered at its edge before any logic.
+input is registered at its edge before any logic. The one exception is
+enc_ready: enc_valid and enc_beat pass a few gates into the enc_ready
+register, so that enc_ready drops only at a codeword boundary even when the
+encoder pauses before beat 15. That path has about 100 ps of logic after the
+400 ps budget.
 
 8 Floorplan
 ===========

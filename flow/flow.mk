@@ -1,0 +1,185 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of harq_engine
+# ============================================================================
+
+FLOW_DIR     ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_SDC     ?= flow/sdc/harq_engine.sdc
+OPENROAD     ?= openroad
+
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
+ifeq ($(strip $(FLOW_RTL)),)
+FLOW_RTL := $(wildcard rtl/*.sv)
+endif
+
+FLOW_LOGS   = $(FLOW_DIR)/logs
+FLOW_STAMPS = $(FLOW_DIR)/stamps
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault power-sources flow-clean FORCE
+
+# ---------------------------------------------------------------- stamps
+# A stage reruns when the content of its scripts, sources or settings
+# changes. The stamp is rewritten only then, so its date moves only then.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Each stage runs in its own openroad process with a log and a time record.
+define openroad_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "openroad $(1) > $(FLOW_LOGS)/$(2).log"
+	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) \
+	  /usr/bin/time -f '$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/$(2).time \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
+	@cat $(FLOW_LOGS)/$(2).time
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The platform sets DONT_USE_CELLS itself, so the whole list is given on
+# the command line. DFFHQx4 is added because it has no scan twin.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS_WORK     = $(abspath $(FLOW_DIR))/orfs
+ORFS_RESULTS  = $(ORFS_WORK)/results/asap7/harq_engine/base
+ORFS_REPORTS  = $(ORFS_WORK)/reports/asap7/harq_engine/base
+ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(abspath flow/config.mk) \
+                WORK_HOME=$(ORFS_WORK) \
+                RTL_FILES='$(FLOW_RTL)' \
+                FLOW_SDC=$(FLOW_SDC) \
+                DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+                NUM_CORES=$(FLOW_THREADS) \
+                TMPDIR=/tmp
+
+# ORFS only copies the SDC during synthesis, so a change to it does not
+# rerun synthesis.
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(FLOW_RTL) flow/config.mk,$(ORFS_DONT_USE) $(FLOW_HOME))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sha flow/cells_per_unit.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@$(ORFS_MAKE) clean_synth > /dev/null
+	@echo "yosys (ORFS) > $(FLOW_LOGS)/1_synth.log"
+	@/usr/bin/time -f '1_synth: %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/1_synth.time \
+	  $(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	@cat $(FLOW_LOGS)/1_synth.time
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	tclsh flow/cells_per_unit.tcl $(FLOW_DIR)/1_synth_stat.txt > $(FLOW_DIR)/cells_per_unit.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# ============================================================================
+# Floorplan: outline, macros, pins, taps, scan flops, power grid
+# ============================================================================
+
+$(FLOW_STAMPS)/floorplan.sha: FORCE
+	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl,)
+
+$(FLOW_STAMPS)/scan_swap.sha: FORCE
+	$(call content_stamp,flow/scan_swap.tcl flow/libraries.tcl,)
+
+$(FLOW_STAMPS)/pdn.sha: FORCE
+	$(call content_stamp,flow/pdn.tcl flow/supplies.tcl flow/libraries.tcl flow/optimization.tcl,)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_STAMPS)/floorplan.sha
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_STAMPS)/scan_swap.sha
+	$(call openroad_stage,flow/scan_swap.tcl,2_2_scan_swap)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_2_scan_swap.odb $(FLOW_STAMPS)/pdn.sha
+	$(call openroad_stage,flow/pdn.tcl,2_3_pdn)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The SDC sources the long-life set-up, which is built from the kit.
+ifndef LONGLIFE_SDC
+include flow/longlife/longlife.mk
+endif
+FLOW_TIMING_INPUTS = flow/libraries.tcl flow/optimization.tcl flow/constraints.tcl flow/supplies.tcl \
+                     $(sort $(FLOW_SDC) $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)) $(LONGLIFE_SDC)
+
+$(FLOW_STAMPS)/global_place.sha: FORCE $(LONGLIFE_SDC)
+	$(call content_stamp,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TIMING_INPUTS),)
+
+$(FLOW_STAMPS)/place.sha: FORCE $(LONGLIFE_SDC)
+	$(call content_stamp,flow/place.tcl $(FLOW_TIMING_INPUTS),)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_STAMPS)/global_place.sha
+	$(call openroad_stage,flow/global_place.tcl,3_1_global_place)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_STAMPS)/place.sha
+	$(call openroad_stage,flow/place.tcl,3_3_place)
+
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place_func.txt $(FLOW_DIR)/3_place_shift.txt
+
+# Slow-corner timing after placement in each sign-off mode
+$(FLOW_DIR)/3_place_%.txt: $(FLOW_DIR)/3_place.odb flow/timing_report.tcl $(LONGLIFE_SDC)
+	@ODB=$< SIGNOFF_MODE=$* REPORT=$@ FLOW_SDC=$(FLOW_SDC) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/timing_report.tcl > $(FLOW_LOGS)/3_place_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/3_place_$*.log; exit 1; }
+	@head -n 3 $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# CI holds the database after global placement and scan stitching.
+FLOW_PLACED_DB = $(FLOW_DIR)/3_2_scan_stitch.odb
+CHECK_DB      ?= $(FLOW_PLACED_DB)
+
+# Prints the check's lines from its log and keeps its exit status.
+define check_floorplan
+	@mkdir -p $(FLOW_LOGS)
+	@CHECK_DB=$(1) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|info|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_LOGS)/check_floorplan.log; exit 1; fi
+endef
+
+check-floorplan: $(CHECK_DB)
+	$(call check_floorplan,$(CHECK_DB))
+
+# The check must fail on a copy of the database with soft-buffer macro 0
+# turned to R0 in the mirrored column.
+check-floorplan-fault: $(CHECK_DB)
+	@mkdir -p $(FLOW_DIR)/fault
+	@FAULT_IN=$(CHECK_DB) FAULT_OUT=$(FLOW_DIR)/fault/rotated_macro.odb \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/fault_rotate_macro.tcl > $(FLOW_DIR)/fault/rotate.log 2>&1 \
+	  || { cat $(FLOW_DIR)/fault/rotate.log; exit 1; }
+	@if CHECK_DB=$(FLOW_DIR)/fault/rotated_macro.odb \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/check.log 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(FLOW_DIR)/fault/check.log; echo "check_floorplan failed the turned macro, as it must"; \
+	fi
+
+ci-flow: $(FLOW_PLACED_DB)
+	signoff run signoff/harq_engine.toml --early $(FLOW_PLACED_DB)
+	$(call check_floorplan,$(FLOW_PLACED_DB))
+
+# Feed points for the [power] table of the sign-off configuration
+power-sources: $(FLOW_DIR)/2_floorplan.odb
+	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 \
+	  || { tail -n 5 $(FLOW_LOGS)/power_sources.log; exit 1; }
+	@sed -n '/^# VDD/,$$p' $(FLOW_LOGS)/power_sources.log
+
+# Layout picture of the placed design
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py
+	@ODB=$< DEF=$(FLOW_DIR)/3_place.def $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
+	klayout -zz -rd def_file=$(FLOW_DIR)/3_place.def -rd png_file=$@ -r flow/layout_image.py
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,16 @@
+# ============================================================================
+# optimization.tcl : cell restrictions and wire parasitics
+# ============================================================================
+
+# ---------------------------------------------------------------- restrictions
+# Same list as synthesis. DFFHQx4 has no scan twin, and scan flops and
+# clock gates come only from the project's own scripts and RTL.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+# ---------------------------------------------------------------- wire RC
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

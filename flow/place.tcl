@@ -1,0 +1,46 @@
+# ============================================================================
+# place.tcl : port buffers, electrical repair and detailed placement
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set script_dir [file dirname [info script]]
+
+read_db $flow_dir/3_2_scan_stitch.odb
+source $script_dir/libraries.tcl
+source $script_dir/optimization.tcl
+source $script_dir/constraints.tcl
+source $script_dir/supplies.tcl
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Every switching port gets its own buffer at the edge.
+buffer_ports -inputs -outputs
+repair_design
+write_db $flow_dir/3_3_resized.odb
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+check_constraints
+write_db $flow_dir/3_place.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# flow mode, scan controls free; each sign-off mode has its own report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1

@@ -379,26 +379,32 @@ encoder pauses before beat 15. That path has about 100 ps of logic after the
 8.1 Outline
 -----------
 
-At 52% starting utilization the core is about 111 um wide and 145 um tall,
-1.3 times its width. The exact outline is fixed from the first synthesis
-and recorded in the run records.
+The core is sized from the synthesized area (cells and macros) at 52%
+starting utilization, 1.3 times as tall as wide, in whole sites and row
+pairs. The die adds ten rows east and west and the whole number of rows
+north and south that keeps it 1.3 times as tall as wide. The first
+synthesis (4,293 um2 of cells, 1,920 um2 of macros) gives a core of 95.850
+by 124.740 um and a die of 101.250 by 131.760 um, so the block is smaller
+than the plan's 111 by 145 um estimate.
 
 8.2 Placement
 -------------
 
-The soft buffer sits in two columns of three macros near the middle. The
-left column is mirrored so that its pins face east, the right column faces
-west, and a central channel of about 32 um lies between them. The channel
-holds about 1,430 um2 of cells (the combine lanes, the address registers,
-the replay merge, and about two hold buffers on each macro input), which
-keeps it near the block's utilization. Lanes 0 to 31 lie beside the left
-column and lanes 32 to 63 beside the right. The rotator and the weighting
-lie in the west band, about 31 um wide, between the rx pins and the channel.
-The output FIFO and the dec register lie at the east edge, and the 384-bit
-read data crosses the right column on M6. The parity macro and the transmit
-path run along the south band from the enc pins to the tx pins. The process
-tables sit north of the channel, and the APB logic along the north edge.
-Every macro keeps a halo for its pin escape and hold buffers.
+The soft buffer sits in two columns of three macros, centred in the core's
+height. The west column (macros 0 to 2, lanes 0 to 31) is mirrored so that
+its pins face east, the east column (macros 3 to 5, lanes 32 to 63) faces
+west, and a central channel of 32 um lies between them. Each column is
+stacked south to north in macro order. The channel holds the combine lanes,
+the per-macro address registers, the replay merge and the hold buffers on
+the macro inputs. The rotator and the weighting lie in the west band
+between the rx pins and the channel. The output FIFO and the dec register
+lie at the east edge, and the 384-bit read data crosses the east column.
+The parity macro sits on the south edge of the core west of the west column,
+with its pins facing west toward the tx pins, and the transmit path runs
+along the south band from the enc pins. The process tables sit north of the
+channel, and the APB logic along the north edge. Every macro keeps a 2 um
+halo for its pin escape and hold buffers, and the columns move east as far
+as needed to leave at least 14 um of tapped rows west of the parity macro.
 
 The following table gives the pin sides.
 

@@ -50,15 +50,16 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
 set core_height [expr {2 * $row_height * round($aspect_ratio * $core_width / $row_height / 2)}]
 
-# The margin is ten rows, which leaves room for the pins' escape and keeps
-# the core on the site grid.
-set margin [expr {10 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The die keeps the core's 1.3 ratio: ten rows of margin east and west, and
+# north and south the whole number of rows that comes nearest to 1.3.
+set margin_x [expr {10 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set margin_y [expr {$row_height * round(($aspect_ratio * $die_width - $core_height) / 2 / $row_height)}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -53,12 +53,19 @@
     "inc": [
       "tb"
     ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=receive",
+      "+test=verdict",
+      "+test=transmit",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=apb",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1544 @@
+// ============================================================================
+// harq_tests.svh : directed and random test programs
+// ============================================================================
+
+  // ==========================================================================
+  // Bench state at time zero
+  // ==========================================================================
+  int feedback_mark [PROCESSES];
+  int replay_mark   [PROCESSES];
+
+  function automatic void initialize_bench();
+    model_reset();
+    for (int i = 0; i < 6; i++) begin
+      count_moved[i]  = 0;
+      count_unsure[i] = 0;
+    end
+    for (int p = 0; p < PROCESSES; p++) begin
+      replay_done_count[p]  = 0;
+      replay_done_rows[p]   = '0;
+      replay_done_tag[p]    = 0;
+      replay_done_abort[p]  = 0;
+      replay_seen_count[p]  = 0;
+      feedback_count[p]     = 0;
+      feedback_rv_seen[p]   = 0;
+      feedback_nack_seen[p] = 0;
+      feedback_cycle[p]     = 0;
+      feedback_mark[p]      = 0;
+      replay_mark[p]        = 0;
+      retx_count[p]         = 0;
+      retx_last_cycle[p]    = 0;
+      decoder_plan_head[p]  = 0;
+      decoder_plan_tail[p]  = 0;
+      receiver_plan_head[p] = 0;
+      receiver_plan_tail[p] = 0;
+      far_state[p]          = FAR_IDLE;
+      far_ndi[p]            = 0;
+      far_rv[p]             = 0;
+      far_beat[p]           = 0;
+      far_start[p]          = 0;
+      far_timer[p]          = 0;
+      far_rx_pending[p]     = 0;
+      far_rx_rv[p]          = 0;
+      far_rx_nack[p]        = 0;
+      far_rx_due[p]         = 0;
+      for (int k = 0; k < 6; k++) begin
+        tx_parity[p][k]         = '0;
+        tx_parity_at[p][k]      = 0;
+      end
+      for (int r = 0; r < 16; r++) soft_row[p][r] = '0;
+    end
+    for (int i = 0; i < VERDICT_DEPTH; i++) verdict_used[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      encoder_beat_cycle[i] = 0;
+      codeword_pid[i]       = 0;
+      codeword_tentative[i] = 0;
+    end
+    for (int i = 0; i < 4; i++) far_rx_nack_percent[i] = 50;
+  endfunction
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit next_ndi(int pid);
+    far_ndi[pid] = !far_ndi[pid];
+    return far_ndi[pid];
+  endfunction
+
+  function automatic void mark(int pid);
+    feedback_mark[pid] = feedback_count[pid];
+    replay_mark[pid]   = replay_done_count[pid];
+  endfunction
+
+  function automatic void push_beat(int pid, int rv, int beat, bit ndi, bit erased, int weight, bit guard, bit forced);
+    int slot;
+    slot = direct_tail % DIRECT_DEPTH;
+    direct_pid[slot]    = pid;
+    direct_rv[slot]     = rv;
+    direct_beat[slot]   = beat;
+    direct_ndi[slot]    = ndi;
+    direct_erased[slot] = erased;
+    direct_weight[slot] = (weight == NONE) ? random_range(1, 15) : weight;
+    direct_guard[slot]  = guard;
+    direct_forced[slot] = forced;
+    direct_llr[slot]    = random_llr();
+    direct_tail++;
+  endfunction
+
+  task automatic wait_beats_sent(string what);
+    int start;
+    start = cycle;
+    while (direct_head != direct_tail && cycle - start < 3000) @(negedge core_clk);
+    if (direct_head != direct_tail) begin
+      fail($sformatf("%s: directed beats were not sent", what));
+      direct_head = direct_tail;
+    end
+  endtask
+
+  // beats of one transmission, with erased and skipped as masks over the beat index
+  task automatic send_transmission(int pid, int rv, bit ndi, logic [15:0] erased, logic [15:0] skipped, bit guard = 1);
+    @(negedge core_clk);
+    mark(pid);
+    for (int b = 0; b < ((rv == 0) ? 10 : 2); b++) begin
+      if (!skipped[b]) push_beat(pid, rv, b, ndi, erased[b], NONE, guard, 1'b0);
+    end
+    wait_beats_sent($sformatf("process %0d RV%0d", pid, rv));
+  endtask
+
+  task automatic expect_feedback(int pid, int rv, bit nack, string what);
+    int start;
+    start = cycle;
+    while (feedback_count[pid] == feedback_mark[pid] && cycle - start < 4000) @(negedge core_clk);
+    if (feedback_count[pid] == feedback_mark[pid]) begin
+      fail($sformatf("%s: no feedback for process %0d", what, pid));
+    end else if (feedback_rv_seen[pid] != rv || feedback_nack_seen[pid] != nack) begin
+      fail($sformatf("%s: feedback for process %0d is RV%0d %s, expected RV%0d %s", what, pid, feedback_rv_seen[pid],
+                     feedback_nack_seen[pid] ? "NACK" : "ACK", rv, nack ? "NACK" : "ACK"));
+    end
+    feedback_mark[pid] = feedback_count[pid];
+  endtask
+
+  task automatic expect_no_feedback(int pid, int count, string what);
+    cycles(count);
+    if (feedback_count[pid] != feedback_mark[pid]) begin
+      fail($sformatf("%s: process %0d sent RV%0d %s", what, pid, feedback_rv_seen[pid], feedback_nack_seen[pid] ? "NACK" : "ACK"));
+    end
+    feedback_mark[pid] = feedback_count[pid];
+  endtask
+
+  task automatic expect_replay(int pid, logic [15:0] rows, string what);
+    int start;
+    start = cycle;
+    while (replay_done_count[pid] == replay_mark[pid] && cycle - start < 4000) @(negedge core_clk);
+    if (replay_done_count[pid] == replay_mark[pid]) begin
+      fail($sformatf("%s: no replay of process %0d", what, pid));
+    end else if (replay_done_rows[pid] != rows || replay_done_abort[pid]) begin
+      fail($sformatf("%s: replay of process %0d sent rows %04h%s, expected %04h", what, pid, replay_done_rows[pid],
+                     replay_done_abort[pid] ? " and dec_abort" : "", rows));
+    end
+    replay_mark[pid] = replay_done_count[pid];
+  endtask
+
+  task automatic wait_replay_visible(int pid, string what);
+    int start;
+    start = cycle;
+    while (!(dec_valid && dec_pid == pid) && cycle - start < 200) @(negedge core_clk);
+    if (!(dec_valid && dec_pid == pid)) fail($sformatf("%s: replay of process %0d did not appear", what, pid));
+  endtask
+
+  function automatic void plan_verdict(int pid, int plan);
+    decoder_plan[pid][decoder_plan_tail[pid] % PLAN_DEPTH] = plan;
+    decoder_plan_tail[pid]++;
+  endfunction
+
+  function automatic void plan_feedback(int q, int plan);
+    receiver_plan[q][receiver_plan_tail[q] % PLAN_DEPTH] = plan;
+    receiver_plan_tail[q]++;
+  endfunction
+
+  function automatic void push_feedback(int q, int rv, bit nack, bit forced);
+    int slot;
+    slot = fbi_tail % FBI_DEPTH;
+    fbi_direct_pid[slot]    = q;
+    fbi_direct_rv[slot]     = rv;
+    fbi_direct_nack[slot]   = nack;
+    fbi_direct_forced[slot] = forced;
+    fbi_tail++;
+  endfunction
+
+  function automatic void push_encoder(int first, int last);
+    for (int b = first; b <= last; b++) begin
+      encoder_plan[encoder_plan_tail % ENCODER_PLAN_DEPTH] = b;
+      encoder_plan_tail++;
+    end
+  endfunction
+
+  task automatic wait_encoder_plan(string what);
+    int start;
+    start = cycle;
+    while (encoder_plan_head != encoder_plan_tail && cycle - start < 2000) @(negedge core_clk);
+    if (encoder_plan_head != encoder_plan_tail) fail($sformatf("%s: encoder beats were not taken", what));
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(negedge core_clk);
+  endtask
+
+  task automatic wait_transmit_idle(string what);
+    int start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      busy = (retx_pid != NONE);
+      for (int q = 0; q < PROCESSES; q++) busy |= (tx_state[q] != TX_IDLE);
+    end while (busy && cycle - start < 4000);
+    if (busy) fail($sformatf("%s: transmit processes still busy", what));
+  endtask
+
+  // replay of rows 0 and 9 with an ACK, as a check of the shadow after a reset
+  task automatic quick_check(int pid, string what);
+    bit ndi;
+    @(negedge core_clk);
+    ndi = next_ndi(pid);
+    mark(pid);
+    plan_verdict(pid, PLAN_PASS);
+    push_beat(pid, 0, 0, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(pid, 0, 9, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent(what);
+    expect_replay(pid, 16'h0201, what);
+    expect_feedback(pid, 0, 1'b0, what);
+  endtask
+
+  function automatic logic [31:0] random_base();
+    return {2'b00, 6'(random_range(0, 63)), 2'b00, 6'(random_range(0, 63)), 2'b00, 6'(random_range(0, 63)),
+            2'b00, 6'(random_range(0, 63))};
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    #(core_period * (0.1 + 0.003 * random_range(0, 100)));
+    inputs_ignored = 1;
+    core_rst_n     = 1'b0;
+  endtask
+
+  // a core reset in progress, with the stimulus told to start again
+  task automatic core_reset(real length_ns, bit restart_encoder);
+    assert_core_reset();
+    note($sformatf("core reset for %0.1f ns", length_ns));
+    decoder_flush();
+    for (int q = 0; q < PROCESSES; q++) far_rx_pending[q] = 0;
+    if (restart_encoder) encoder_drop = 1;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic recover_core(string what);
+    wait_core_ready(what);
+    @(negedge core_clk);
+    if (apb_fresh) shadow_from_apb();
+    far_restart();
+    inputs_ignored = 0;
+  endtask
+
+  // Accesses wait for the synchronizer after the release unless the test wants the first cycle.
+  task automatic apb_reset(real length_ns, bit settle = 1);
+    @(negedge apb_clk);
+    #(apb_period * (0.1 + 0.003 * random_range(0, 100)));
+    apb_rst_n = 1'b0;
+    apb_model_reset();
+    note($sformatf("APB reset for %0.1f ns", length_ns));
+    #(length_ns);
+    apb_rst_n = 1'b1;
+    if (settle) repeat (4) @(posedge apb_clk);
+  endtask
+
+  // resets asserted from time zero, configuration written before the core leaves reset
+  task automatic start_run(bit minimum, logic [31:0] base, logic [31:0] step, int rx_timeout, int tx_timeout);
+    if (minimum) begin
+      fork
+        begin
+          #(16.0 * core_period + 0.2 * core_period);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(8.0 * apb_period + 0.3);
+          apb_rst_n = 1'b1;
+        end
+      join
+      repeat (4) @(posedge apb_clk);
+      wait_core_ready("start");
+      program_config(base, step, rx_timeout, tx_timeout);
+      #(2100.0);
+    end else begin
+      #(12.0 * apb_period);
+      apb_rst_n = 1'b1;
+      repeat (4) @(posedge apb_clk);
+      program_config(base, step, rx_timeout, tx_timeout);
+      @(negedge core_clk);
+      #(0.3 * core_period);
+      core_rst_n = 1'b1;
+      wait_core_ready("start");
+    end
+    @(negedge core_clk);
+    shadow_from_apb();
+    interrupts_known();
+    inputs_ignored = 0;
+    cycles(4);
+  endtask
+
+  // both resets have cleared the counters and their copies
+  function automatic void interrupts_known();
+    for (int i = 0; i < 6; i++) begin
+      count_moved[i]  = 0;
+      count_unsure[i] = 0;
+    end
+  endfunction
+
+  // RX_TIMEOUT 0x155 and 0x2AA, TX_TIMEOUT 0x25A and 0x1A5 between them set and clear every timer bit up to bit 9
+  task automatic start_default(bit minimum);
+    start_run(minimum, random_base(), 32'(random_range(1, 63)), 'h155, 'h25A);
+  endtask
+
+  // ==========================================================================
+  // Traffic mixes and the end of a run
+  // ==========================================================================
+  task automatic traffic_mixed();
+    far_on             = 1;
+    far_processes      = 8;
+    far_gap_percent    = 20;
+    far_gap_cycles     = 26;
+    far_erase_percent  = 10;
+    far_lose_percent   = 3;
+    far_header_percent = 1;
+    far_repeat_percent = 1;
+    far_ignore_percent = 3;
+    far_react_min      = 4;
+    far_react_max      = 24;
+    far_timeout        = 200;
+    decoder_pass_percent  = 45;
+    decoder_stall_percent = 4;
+    decoder_stall_max     = 8;
+    decoder_delay_min     = 1;
+    decoder_delay_max     = 12;
+    far_rx_on           = 1;
+    far_rx_lose_percent = 3;
+    far_rx_delay_min    = 3;
+    far_rx_delay_max    = 20;
+    for (int i = 0; i < 4; i++) far_rx_nack_percent[i] = 60;
+    encoder_on          = 1;
+    encoder_codewords   = NONE;
+    encoder_gap_percent = 5;
+    far_restart();
+  endtask
+
+  // stimulus stops, feedback turns to ACK, and the model must go quiet
+  task automatic drain(string what);
+    int start;
+    int quiet;
+    @(negedge core_clk);
+    far_on               = 0;
+    encoder_codewords    = 0;
+    encoder_skip_percent = 0;
+    decoder_hold         = 0;
+    decoder_stall_percent = 0;
+    far_rx_on            = 1;
+    far_rx_lose_percent  = 0;
+    for (int i = 0; i < 4; i++) far_rx_nack_percent[i] = 0;
+    for (int p = 0; p < PROCESSES; p++) begin
+      decoder_plan_head[p]  = decoder_plan_tail[p];
+      receiver_plan_head[p] = receiver_plan_tail[p];
+    end
+    start = cycle;
+    quiet = 0;
+    while (quiet < 20 && cycle - start < 20000) begin
+      @(negedge core_clk);
+      quiet = model_quiet() && verdict_idle() ? quiet + 1 : 0;
+    end
+    if (quiet < 20) fail($sformatf("%s: the design did not go quiet", what));
+  endtask
+
+  function automatic bit verdict_idle();
+    for (int i = 0; i < VERDICT_DEPTH; i++) if (verdict_used[i]) return 0;
+    return 1;
+  endfunction
+
+  task automatic print_latencies();
+    if (replay_latency_max != NONE) $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+    if (ack_latency_max != NONE) $display("FIGURE ack_latency_cycles %0d", ack_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+  task automatic test_workload();
+    start_default(1'b0);
+    traffic_mixed();
+    far_gap_percent      = 30;
+    far_lose_percent     = 2;
+    far_ignore_percent   = 2;
+    far_react_max        = 16;
+    decoder_stall_percent = 2;
+    decoder_delay_max    = 6;
+    far_rx_lose_percent  = 0;
+    far_rx_delay_min     = 2;
+    far_rx_delay_max     = 3;
+    encoder_gap_percent  = 0;
+    for (int i = 0; i < 3; i++) far_rx_nack_percent[i] = 100;
+    far_rx_nack_percent[3] = 50;
+    apb_background = 1;
+    fork
+      apb_background_reads();
+    join_none
+
+    // encoder streams with every transmission NACKed up to RV3
+    cycles(400);
+    tx_window_start = cycle + 1;
+    tx_window_end   = cycle + 1 + 4000;
+    cycles(4002);
+    apb_background = 0;
+    drain("workload");
+    check_counters("workload");
+
+    print_latencies();
+    note($sformatf("%0d uncontended replays, %0d rows in %0d cycles", rate_replays, rate_rows, rate_cycles));
+    if (rate_cycles == 0) fail("no uncontended replay was measured");
+    else $display("FIGURE replay_rows_per_kcycle %0d", rate_rows * 1000 / rate_cycles);
+    $display("FIGURE tx_beats_per_kcycle %0d", tx_window_beats * 1000 / (tx_window_end - tx_window_start));
+    if (replay_latency_max == NONE || ack_latency_max == NONE) fail("a latency figure was not measured");
+  endtask
+
+  // ==========================================================================
+  // Receive cases
+  // ==========================================================================
+  task automatic test_receive();
+    bit ndi;
+    bit other;
+    start_default(1'b0);
+
+    // all but the last beat erased, then RV1 with beat 0 erased
+    ndi = next_ndi(1);
+    plan_verdict(1, PLAN_FAIL);
+    send_transmission(1, 0, ndi, 16'h01FF, 16'h0000);
+    expect_replay(1, 16'h0200, "RV0 with beats 0 to 8 erased");
+    expect_feedback(1, 0, 1'b1, "RV0 with beats 0 to 8 erased");
+    plan_verdict(1, PLAN_PASS);
+    send_transmission(1, 1, ndi, 16'h0001, 16'h0000);
+    expect_replay(1, 16'h0A00, "RV1 with beat 0 erased");
+    expect_feedback(1, 1, 1'b0, "RV1 with beat 0 erased");
+
+    // reused process: rows 0, 9 and 11 of the last codeword must not come back
+    ndi = next_ndi(1);
+    plan_verdict(1, PLAN_PASS);
+    send_transmission(1, 0, ndi, 16'h0001, 16'h0000);
+    expect_replay(1, 16'h03FE, "reused process, beat 0 erased");
+    expect_feedback(1, 0, 1'b0, "reused process, beat 0 erased");
+
+    // rows 0 and 9, so the second read meets the write of row 9
+    ndi = next_ndi(2);
+    plan_verdict(2, PLAN_PASS);
+    send_transmission(2, 0, ndi, 16'h01FE, 16'h0000);
+    expect_replay(2, 16'h0201, "rows 0 and 9");
+    expect_feedback(2, 0, 1'b0, "rows 0 and 9");
+
+    // reused process with a clean beat 0, which starts from zero
+    ndi = next_ndi(2);
+    plan_verdict(2, PLAN_PASS);
+    send_transmission(2, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(2, 16'h03FF, "reused process, beat 0 clean");
+    expect_feedback(2, 0, 1'b0, "reused process, beat 0 clean");
+
+    // last beat erased
+    ndi = next_ndi(3);
+    plan_verdict(3, PLAN_PASS);
+    send_transmission(3, 0, ndi, 16'h03FE, 16'h0000);
+    expect_replay(3, 16'h0001, "RV0 with beats 1 to 9 erased");
+    expect_feedback(3, 0, 1'b0, "RV0 with beats 1 to 9 erased");
+
+    // nothing valid: NACK without a replay, then RV1 alone
+    ndi = next_ndi(4);
+    send_transmission(4, 0, ndi, 16'h03FF, 16'h0000);
+    expect_feedback(4, 0, 1'b1, "RV0 all erased");
+    if (replay_done_count[4] != replay_mark[4]) fail("RV0 all erased: a replay was sent");
+    plan_verdict(4, PLAN_PASS);
+    send_transmission(4, 1, ndi, 16'h0000, 16'h0000);
+    expect_replay(4, 16'h0C00, "RV1 after an empty RV0");
+    expect_feedback(4, 1, 1'b0, "RV1 after an empty RV0");
+
+    // retries up to RV3, a failure there, and a new codeword at once
+    ndi = next_ndi(5);
+    for (int rv = 0; rv < 4; rv++) begin
+      plan_verdict(5, PLAN_FAIL);
+      send_transmission(5, rv, ndi, 16'h0000, 16'h0000);
+      expect_replay(5, (rv == 0) ? 16'h03FF : (rv == 1) ? 16'h0FFF : (rv == 2) ? 16'h3FFF : 16'hFFFF, "retries");
+      expect_feedback(5, rv, 1'b1, "retries");
+    end
+    ndi = next_ndi(5);
+    plan_verdict(5, PLAN_PASS);
+    send_transmission(5, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(5, 16'h03FF, "new codeword after RV3 failed");
+    expect_feedback(5, 0, 1'b0, "new codeword after RV3 failed");
+
+    // released after RV3: a late retransmission is dropped without an ACK
+    ndi = next_ndi(6);
+    for (int rv = 0; rv < 4; rv++) begin
+      plan_verdict(6, PLAN_FAIL);
+      send_transmission(6, rv, ndi, 16'h0000, 16'h0000);
+      expect_feedback(6, rv, 1'b1, "retries on process 6");
+    end
+    send_transmission(6, 1, ndi, 16'h0000, 16'h0000);
+    expect_no_feedback(6, 60, "retransmission after release");
+
+    // lost ACK: a retransmission of the acknowledged codeword gets the ACK again
+    ndi = next_ndi(7);
+    plan_verdict(7, PLAN_PASS);
+    send_transmission(7, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(7, 0, 1'b0, "codeword whose ACK is lost");
+    send_transmission(7, 1, ndi, 16'h0000, 16'h0000);
+    expect_feedback(7, 1, 1'b0, "repeated ACK for RV1");
+    if (replay_done_count[7] != replay_mark[7]) fail("repeated ACK came with a replay");
+    send_transmission(7, 2, ndi, 16'h0000, 16'h0002);
+    expect_no_feedback(7, 40, "RV2 beat 0 alone to an acknowledged process");
+    send_transmission(7, 3, ndi, 16'h0001, 16'h0000);
+    expect_feedback(7, 3, 1'b0, "repeated ACK for RV3");
+
+    // missed RV0 of the next codeword: retransmissions with the other NDI are dropped
+    other = !ndi;
+    send_transmission(7, 1, other, 16'h0000, 16'h0000);
+    expect_no_feedback(7, 40, "RV1 with the other NDI");
+    send_transmission(7, 2, other, 16'h0000, 16'h0000);
+    expect_no_feedback(7, 40, "RV2 with the other NDI");
+
+    // lost RV1: RV2 is taken
+    ndi = next_ndi(0);
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(0, 0, 1'b1, "before a lost RV1");
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 2, ndi, 16'h0000, 16'h0000);
+    expect_replay(0, 16'h33FF, "RV2 after a lost RV1");
+    expect_feedback(0, 2, 1'b1, "RV2 after a lost RV1");
+    plan_verdict(0, PLAN_PASS);
+    send_transmission(0, 3, ndi, 16'h0001, 16'h0000);
+    expect_replay(0, 16'hB3FF, "RV3 with beat 0 erased");
+    expect_feedback(0, 3, 1'b0, "RV3 with beat 0 erased");
+
+    // RV1 beat 1 lost: RV2 is taken while the process still receives
+    ndi = next_ndi(0);
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(0, 0, 1'b1, "before a half-lost RV1");
+    send_transmission(0, 1, ndi, 16'h0000, 16'h0002);
+    plan_verdict(0, PLAN_PASS);
+    send_transmission(0, 2, ndi, 16'h0000, 16'h0000);
+    expect_replay(0, 16'h37FF, "RV2 after RV1 beat 1 was lost");
+    expect_feedback(0, 2, 1'b0, "RV2 after RV1 beat 1 was lost");
+
+    // erased RV1: its replay holds RV0 only, and RV2 follows
+    ndi = next_ndi(3);
+    plan_verdict(3, PLAN_FAIL);
+    send_transmission(3, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(3, 0, 1'b1, "before an erased RV1");
+    plan_verdict(3, PLAN_FAIL);
+    send_transmission(3, 1, ndi, 16'h0003, 16'h0000);
+    expect_replay(3, 16'h03FF, "erased RV1");
+    expect_feedback(3, 1, 1'b1, "erased RV1");
+    plan_verdict(3, PLAN_PASS);
+    send_transmission(3, 2, ndi, 16'h0000, 16'h0000);
+    expect_replay(3, 16'h33FF, "RV2 after an erased RV1");
+    expect_feedback(3, 2, 1'b0, "RV2 after an erased RV1");
+
+    // header check, a repeated beat, the wrong NDI, weights 0 and 15, a lower RV
+    @(negedge core_clk);
+    ndi = next_ndi(4);
+    mark(4);
+    plan_verdict(4, PLAN_FAIL);
+    push_beat(4, 0, 0, ndi, 1'b0, 15, 1'b1, 1'b0);
+    push_beat(4, 0, 1, ndi, 1'b0, 0, 1'b1, 1'b0);
+    push_beat(4, 0, 2, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(4, 0, 2, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(4, 0, 12, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(4, 0, 3, !ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(4, 2, 7, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(4, 3, 2, ndi, 1'b1, NONE, 1'b1, 1'b0);
+    for (int b = 3; b < 10; b++) push_beat(4, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("header checks");
+    expect_replay(4, 16'h03FF, "header checks");
+    expect_feedback(4, 0, 1'b1, "header checks");
+    plan_verdict(4, PLAN_FAIL);
+    send_transmission(4, 2, ndi, 16'h0000, 16'h0000);
+    expect_replay(4, 16'h33FF, "RV2 before RV1");
+    expect_feedback(4, 2, 1'b1, "RV2 before RV1");
+    send_transmission(4, 1, ndi, 16'h0000, 16'h0000);
+    expect_no_feedback(4, 40, "RV1 after RV2");
+    plan_verdict(4, PLAN_PASS);
+    send_transmission(4, 3, ndi, 16'h0000, 16'h0000);
+    expect_replay(4, 16'hF3FF, "RV3 after a dropped RV1");
+    expect_feedback(4, 3, 1'b0, "RV3 after a dropped RV1");
+
+    // new codeword while receiving, and while waiting for a retransmission
+    ndi = next_ndi(6);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h03E0);
+    ndi = next_ndi(6);
+    plan_verdict(6, PLAN_PASS);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(6, 16'h03FF, "new codeword while receiving");
+    expect_feedback(6, 0, 1'b0, "new codeword while receiving");
+    ndi = next_ndi(5);
+    plan_verdict(5, PLAN_FAIL);
+    send_transmission(5, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(5, 0, 1'b1, "before a new codeword in AWAIT_RETX");
+    ndi = next_ndi(5);
+    plan_verdict(5, PLAN_PASS);
+    send_transmission(5, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(5, 16'h03FF, "new codeword while waiting for RV1");
+    expect_feedback(5, 0, 1'b0, "new codeword while waiting for RV1");
+
+    // every process: one valid row, rows across gaps, a late first row, alternate rows
+    for (int p = 0; p < PROCESSES; p++) begin
+      sparse_codeword(p, '{16'h01FF, 16'h0001, 16'h0001, 16'h0002}, '{16'h0200, 16'h0800, 16'h2000, 16'h4000});
+      sparse_codeword(p, '{16'h03FF, 16'h0003, 16'h0001, 16'h0000}, '{16'h0000, 16'h0000, 16'h2000, 16'hC000});
+      sparse_codeword(p, (p % 2 == 0) ? '{16'h0155, 16'h0002, 16'h0002, 16'h0001} : '{16'h02AA, 16'h0001, 16'h0001, 16'h0002},
+                      (p % 2 == 0) ? '{16'h02AA, 16'h0400, 16'h1000, 16'h8000} : '{16'h0155, 16'h0800, 16'h2000, 16'h4000});
+    end
+
+    drain("receive");
+    check_counters("receive");
+    print_latencies();
+  endtask
+
+  // one codeword through RV3, with an erasure mask and the rows it adds for each RV
+  task automatic sparse_codeword(int pid, logic [15:0] erased [4], logic [15:0] rows [4]);
+    bit          ndi;
+    logic [15:0] valid;
+    ndi   = next_ndi(pid);
+    valid = '0;
+    for (int rv = 0; rv < 4; rv++) begin
+      valid |= rows[rv];
+      plan_verdict(pid, (rv == 3) ? PLAN_PASS : PLAN_FAIL);
+      send_transmission(pid, rv, ndi, erased[rv], 16'h0000);
+      if (valid == 16'h0000) begin
+        expect_feedback(pid, rv, 1'b1, "sparse rows, nothing valid");
+        decoder_plan_head[pid] = decoder_plan_tail[pid];
+      end else begin
+        expect_replay(pid, valid, $sformatf("sparse rows of process %0d RV%0d", pid, rv));
+        expect_feedback(pid, rv, rv != 3, "sparse rows");
+      end
+    end
+  endtask
+
+  // every process: a wrong tag, then a retransmission just inside RX_TIMEOUT (early set) or just after it,
+  // then an acknowledged process released by the timer, which must not answer its late retransmission
+  task automatic timer_round(logic [7:0] early, string what);
+    bit ndi    [PROCESSES];
+    int tag    [PROCESSES];
+    int target [PROCESSES];
+    int last;
+    for (int p = 0; p < PROCESSES; p++) begin
+      ndi[p] = next_ndi(p);
+      plan_verdict(p, PLAN_SILENT);
+      send_transmission(p, 0, ndi[p], 16'h0000, 16'h0000);
+      expect_replay(p, 16'h03FF, what);
+    end
+    @(negedge core_clk);
+    for (int p = 0; p < PROCESSES; p++) begin
+      tag[p] = replay_done_tag[p];
+      verdict_push(p, tag[p] + 1, 1'b1, cycle + 2 + 12 * p, 1'b0);
+      verdict_push(p, tag[p], 1'b0, cycle + 8 + 12 * p, 1'b0);
+    end
+    last = 0;
+    for (int p = 0; p < PROCESSES; p++) begin
+      expect_feedback(p, 0, 1'b1, $sformatf("%s, right tag after a wrong one", what));
+      target[p] = feedback_cycle[p] - 2 + shadow_rx_timeout + (early[p] ? -10 : 10);
+      if (early[p]) plan_verdict(p, PLAN_PASS);
+      if (target[p] > last) last = target[p];
+    end
+
+    // retransmissions around each expiry, sent without the guard band
+    while (cycle <= last) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PROCESSES; p++) begin
+        if (cycle == target[p]) begin
+          mark(p);
+          push_beat(p, 1, 0, ndi[p], 1'b0, NONE, 1'b0, 1'b0);
+          push_beat(p, 1, 1, ndi[p], 1'b0, NONE, 1'b0, 1'b0);
+        end
+      end
+    end
+    wait_beats_sent(what);
+    for (int p = 0; p < PROCESSES; p++) begin
+      if (early[p]) begin
+        expect_replay(p, 16'h0FFF, $sformatf("%s, RV1 just inside RX_TIMEOUT", what));
+        expect_feedback(p, 1, 1'b0, $sformatf("%s, RV1 just inside RX_TIMEOUT", what));
+      end
+    end
+    for (int p = 0; p < PROCESSES; p++) begin
+      if (!early[p]) expect_no_feedback(p, 2, $sformatf("%s, RV1 just after RX_TIMEOUT", what));
+    end
+
+    // acknowledged, then a new codeword released by the timer: its late RV1 gets no ACK
+    for (int p = 0; p < PROCESSES; p++) begin
+      if (early[p]) begin
+        ndi[p] = next_ndi(p);
+        plan_verdict(p, PLAN_FAIL);
+        send_transmission(p, 0, ndi[p], 16'h0000, 16'h0000);
+        expect_feedback(p, 0, 1'b1, $sformatf("%s, before a timer release", what));
+      end
+    end
+    cycles(shadow_rx_timeout + 40);
+    for (int p = 0; p < PROCESSES; p++) begin
+      if (early[p]) begin
+        send_transmission(p, 1, ndi[p], 16'h0000, 16'h0000);
+        expect_no_feedback(p, 20, $sformatf("%s, late RV1 of a released codeword", what));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Verdict cases
+  // ==========================================================================
+  task automatic test_verdict();
+    bit ndi;
+    int tag;
+    int seen;
+    int answer;
+    int beat_cycle;
+    start_default(1'b0);
+
+    // late verdict against the far end's timer: RV1 arrives while RV0 waits for its verdict
+    ndi = next_ndi(2);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    plan_verdict(2, PLAN_FAIL);
+    plan_verdict(2, PLAN_FAIL);
+    send_transmission(2, 0, ndi, 16'h0000, 16'h0000);
+    wait_replay_visible(2, "late verdict");
+    cycles(30);
+    send_transmission(2, 1, ndi, 16'h0000, 16'h0000, 1'b0);
+    cycles(10);
+    decoder_hold = 0;
+    expect_feedback(2, 1, 1'b1, "late verdict of RV0 dropped, RV1 answered");
+    plan_verdict(2, PLAN_PASS);
+    send_transmission(2, 2, ndi, 16'h0000, 16'h0000);
+    expect_replay(2, 16'h3FFF, "RV2 after the late verdict");
+    expect_feedback(2, 2, 1'b0, "RV2 after the late verdict");
+
+    // late verdict of the old codeword once the new one has started
+    ndi = next_ndi(3);
+    plan_verdict(3, PLAN_SILENT);
+    send_transmission(3, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(3, 16'h03FF, "old codeword");
+    tag = replay_done_tag[3];
+    ndi = next_ndi(3);
+    send_transmission(3, 0, ndi, 16'h0000, 16'h03F0);
+    @(negedge core_clk);
+    verdict_push(3, tag, 1'b1, cycle + 1, 1'b0);
+    cycles(20);
+    plan_verdict(3, PLAN_SILENT);
+    mark(3);
+    @(negedge core_clk);
+    for (int b = 4; b < 10; b++) push_beat(3, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("new codeword");
+    expect_replay(3, 16'h03FF, "new codeword");
+    @(negedge core_clk);
+    verdict_push(3, tag, 1'b1, cycle + 1, 1'b0);
+    expect_no_feedback(3, 30, "late verdict with the old tag");
+    @(negedge core_clk);
+    verdict_push(3, replay_done_tag[3], 1'b1, cycle + 1, 1'b0);
+    expect_feedback(3, 0, 1'b0, "verdict with the new tag");
+
+    // new codeword while the replay is stalled: the replay ends with dec_abort
+    ndi = next_ndi(4);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    send_transmission(4, 0, ndi, 16'h0000, 16'h0000);
+    wait_replay_visible(4, "abort");
+    cycles(20);
+    ndi = next_ndi(4);
+    send_transmission(4, 0, ndi, 16'h0000, 16'h03FE, 1'b0);
+    cycles(10);
+    decoder_hold = 0;
+    cycles(40);
+    if (replay_done_count[4] != replay_mark[4] + 1 || !replay_done_abort[4]) fail("stalled replay did not end with dec_abort");
+    mark(4);
+    plan_verdict(4, PLAN_PASS);
+    @(negedge core_clk);
+    for (int b = 1; b < 10; b++) push_beat(4, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("codeword after the abort");
+    expect_replay(4, 16'h03FF, "codeword after the abort");
+    expect_feedback(4, 0, 1'b0, "codeword after the abort");
+
+    // new codeword while its replay waits behind another: removed without a beat
+    ndi = next_ndi(5);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    plan_verdict(5, PLAN_PASS);
+    send_transmission(5, 0, ndi, 16'h0000, 16'h0000);
+    wait_replay_visible(5, "queued abort");
+    ndi = next_ndi(6);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h0000, 1'b0);
+    cycles(20);
+    ndi = next_ndi(6);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h03FE, 1'b0);
+    seen = replay_seen_count[6];
+    cycles(10);
+    decoder_hold = 0;
+    expect_replay(5, 16'h03FF, "replay ahead of the removed one");
+    expect_feedback(5, 0, 1'b0, "replay ahead of the removed one");
+    plan_verdict(6, PLAN_PASS);
+    @(negedge core_clk);
+    mark(6);
+    for (int b = 1; b < 10; b++) push_beat(6, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("codeword after the removed replay");
+    expect_replay(6, 16'h03FF, "codeword after the removed replay");
+    expect_feedback(6, 0, 1'b0, "codeword after the removed replay");
+    if (replay_seen_count[6] != seen + 1) fail("the removed replay of process 6 was sent");
+
+    // verdict for an idle process, then wrong tags before the right one
+    @(negedge core_clk);
+    verdict_push(7, 1, 1'b1, cycle + 1, 1'b0);
+    ndi = next_ndi(1);
+    plan_verdict(1, PLAN_SILENT);
+    send_transmission(1, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(1, 16'h03FF, "wrong tags");
+    tag = replay_done_tag[1];
+    @(negedge core_clk);
+    verdict_push(1, tag + 1, 1'b1, cycle + 1, 1'b0);
+    verdict_push(1, tag + 2, 1'b0, cycle + 2, 1'b0);
+    verdict_push(7, tag, 1'b0, cycle + 3, 1'b0);
+    expect_no_feedback(1, 30, "wrong tags");
+    @(negedge core_clk);
+    verdict_push(1, tag, 1'b0, cycle + 1, 1'b0);
+    expect_feedback(1, 0, 1'b1, "right tag after wrong ones");
+    answer = feedback_cycle[1];
+
+    // receive timer: RV1 just inside RX_TIMEOUT is taken
+    plan_verdict(1, PLAN_PASS);
+    wait_until(answer + shadow_rx_timeout - 30);
+    send_transmission(1, 1, ndi, 16'h0000, 16'h0000);
+    expect_replay(1, 16'h0FFF, "RV1 inside RX_TIMEOUT");
+    expect_feedback(1, 1, 1'b0, "RV1 inside RX_TIMEOUT");
+
+    // and RV1 just after it is dropped
+    ndi = next_ndi(0);
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(0, 0, 1'b1, "before RX_TIMEOUT expires");
+    answer = feedback_cycle[0];
+    wait_until(answer + shadow_rx_timeout + 30);
+    send_transmission(0, 1, ndi, 16'h0000, 16'h0000);
+    expect_no_feedback(0, 60, "RV1 after RX_TIMEOUT");
+
+    // empty replay, then the timer releases the process
+    ndi = next_ndi(3);
+    send_transmission(3, 0, ndi, 16'h03FF, 16'h0000);
+    expect_feedback(3, 0, 1'b1, "empty replay");
+    cycles(shadow_rx_timeout + 40);
+    send_transmission(3, 1, ndi, 16'h0000, 16'h0000);
+    expect_no_feedback(3, 40, "RV1 after an empty replay timed out");
+
+    // a repeated ACK and a verdict made in one cycle
+    ndi = next_ndi(7);
+    plan_verdict(7, PLAN_PASS);
+    send_transmission(7, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(7, 0, 1'b0, "before two messages in one cycle");
+    other_codeword(6);
+    tag = replay_done_tag[6];
+    @(negedge core_clk);
+    mark(7);
+    mark(6);
+    push_beat(7, 1, 0, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(7, 1, 1, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    while (direct_head == direct_tail - 2) @(negedge core_clk);
+    beat_cycle = rx_last_beat[7];
+    verdict_push(6, tag, 1'b1, beat_cycle + 3, 1'b0);
+    wait_beats_sent("two messages in one cycle");
+    expect_feedback(7, 1, 1'b0, "repeated ACK beside a verdict");
+    expect_feedback(6, 0, 1'b0, "verdict beside a repeated ACK");
+
+    // a verdict and a beat of one process in one cycle: the verdict acts first
+    other_codeword(5);
+    tag = replay_done_tag[5];
+    ndi = far_ndi[5];
+    cycles(10);
+    @(negedge core_clk);
+    mark(5);
+    push_beat(5, 1, 0, ndi, 1'b0, NONE, 1'b0, 1'b0);
+    verdict_push(5, tag, 1'b1, cycle + 1, 1'b1);
+    expect_feedback(5, 0, 1'b0, "verdict beside a beat in one cycle");
+    send_transmission(5, 1, ndi, 16'h0000, 16'h0001);
+    expect_feedback(5, 1, 1'b0, "RV1 beat 1 after a verdict beside beat 0");
+    if (replay_done_count[5] != replay_mark[5]) fail("RV1 beside a passing verdict was combined");
+
+    // every process, at two timeouts that between them set and clear each bit
+    timer_round(8'h55, "timer round at RX_TIMEOUT 0x155");
+    drain("before a new RX_TIMEOUT");
+    program_config(apb_rot_base, apb_rot_step, 'h2AA, 'h25A);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    timer_round(8'hAA, "timer round at RX_TIMEOUT 0x2AA");
+
+    drain("verdict");
+    check_counters("verdict");
+    print_latencies();
+  endtask
+
+  // a replayed codeword on the process whose verdict the test sends itself
+  task automatic other_codeword(int pid);
+    bit ndi;
+    ndi = next_ndi(pid);
+    plan_verdict(pid, PLAN_SILENT);
+    send_transmission(pid, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(pid, 16'h03FF, "codeword held for its verdict");
+  endtask
+
+  // ==========================================================================
+  // Transmit cases
+  // ==========================================================================
+  task automatic test_transmit();
+    int q;
+    int first;
+    int nine;
+    start_run(1'b0, random_base(), 32'(random_range(1, 63)), 'h155, 'h1A5);
+
+    // every transmit process busy: the ninth codeword waits for a release
+    for (int p = 0; p < PROCESSES; p++) plan_feedback(p, PLAN_SILENT);
+    @(negedge core_clk);
+    encoder_codewords = 9;
+    encoder_on        = 1;
+    first = cycle;
+    while (assigned_count < 8 && cycle - first < 400) @(negedge core_clk);
+    cycles(60);
+    if (assigned_count != 8) fail($sformatf("%0d codewords started with eight transmit processes busy", assigned_count));
+    push_feedback(3, 0, 1'b0, 1'b0);
+    first = cycle;
+    while (assigned_count < 9 && cycle - first < 200) @(negedge core_clk);
+    if (assigned_count != 9 || assigned_last != 3) fail($sformatf("ninth codeword went to process %0d, expected 3", assigned_last));
+    plan_feedback(5, PLAN_ACK);
+    push_feedback(5, 0, 1'b1, 1'b0);
+    first = cycle;
+    while (retx_count[5] == 0 && cycle - first < 200) @(negedge core_clk);
+    if (retx_count[5] == 0) fail("NACK with every process busy gave no retransmission");
+    // the others stay silent, so every transmit timer expires and sends RV1, which is acknowledged
+    for (int p = 0; p < PROCESSES; p++) begin
+      if (p != 5) plan_feedback(p, PLAN_ACK);
+    end
+    first = cycle;
+    while (retx_total(8'hDF) < 7 && cycle - first < 2000) @(negedge core_clk);
+    if (retx_total(8'hDF) < 7) fail("the transmit timers of the silent processes did not all expire");
+    wait_transmit_idle("eight processes");
+
+    // encoder pauses after beats 9 and 11 while NACKs arrive
+    @(negedge core_clk);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_NACK);
+    plan_feedback(q, PLAN_NACK);
+    plan_feedback(q, PLAN_ACK);
+    encoder_pause_first  = 9;
+    encoder_pause_second = 11;
+    encoder_pause_cycles = 50;
+    encoder_codewords    = 1;
+    first = retx_count[q];
+    while (!(tx_state[q] == TX_ACTIVE && tx_queued[q]) && cycle < encoder_beat_cycle[0] + 2000) @(negedge core_clk);
+    cycles(10);
+    push_feedback(q, 1, 1'b1, 1'b0);
+    while (retx_count[q] < first + 2) @(negedge core_clk);
+    if (retx_last_cycle[q] <= encoder_beat_cycle[13]) fail("RV2 was sent before parity beat 13 was taken");
+    wait_transmit_idle("encoder pauses");
+    encoder_pause_first  = NONE;
+    encoder_pause_second = NONE;
+
+    // lost ACK from the far end: the transmit timer sends RV1
+    @(negedge core_clk);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_SILENT);
+    plan_feedback(q, PLAN_ACK);
+    first = retx_count[q];
+    encoder_codewords = 1;
+    while (tx_state[q] != TX_ACTIVE) @(negedge core_clk);
+    nine = cycle;
+    while (retx_count[q] == first && cycle - nine < shadow_tx_timeout + 200) @(negedge core_clk);
+    if (retx_count[q] == first) fail("transmit timer sent no retransmission");
+    else if (retx_last_cycle[q] - nine < shadow_tx_timeout - 6 || retx_last_cycle[q] - nine > shadow_tx_timeout + 30) begin
+      fail($sformatf("transmit timer retransmission %0d cycles after RV0, TX_TIMEOUT is %0d", retx_last_cycle[q] - nine,
+                     shadow_tx_timeout));
+    end
+    wait_transmit_idle("lost ACK");
+
+    // four NACKs release the process, and so does the timer after RV3
+    @(negedge core_clk);
+    q = lowest_idle();
+    for (int i = 0; i < 4; i++) plan_feedback(q, PLAN_NACK);
+    encoder_codewords = 1;
+    wait_transmit_idle("four NACKs");
+    @(negedge core_clk);
+    q = lowest_idle();
+    for (int i = 0; i < 3; i++) plan_feedback(q, PLAN_NACK);
+    plan_feedback(q, PLAN_SILENT);
+    encoder_codewords = 1;
+    wait_transmit_idle("timer after RV3");
+
+    // feedback that no state expects
+    @(negedge core_clk);
+    push_feedback(7, 0, 1'b1, 1'b0);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_NACK);
+    plan_feedback(q, PLAN_SILENT);
+    encoder_codewords = 1;
+    while (tx_state[q] != TX_SENDING) @(negedge core_clk);
+    push_feedback(q, 0, 1'b1, 1'b0);
+    while (!(tx_state[q] == TX_ACTIVE && tx_queued[q])) @(negedge core_clk);
+    cycles(2);
+    push_feedback(q, 0, 1'b1, 1'b0);
+    cycles(2);
+    push_feedback(q, 3, 1'b0, 1'b0);
+    while (retx_count[q] == 0 || tx_queued[q]) @(negedge core_clk);
+    cycles(4);
+    push_feedback(q, 1, 1'b0, 1'b0);
+    wait_transmit_idle("unexpected feedback");
+
+    // broken codewords: a skipped beat, a repeated beat, a new beat 0
+    @(negedge core_clk);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_ACK);
+    encoder_on = 0;
+    push_encoder(0, 5);
+    push_encoder(7, 15);
+    push_encoder(0, 3);
+    push_encoder(3, 15);
+    push_encoder(0, 4);
+    push_encoder(0, 15);
+    wait_encoder_plan("broken codewords");
+    wait_transmit_idle("broken codewords");
+
+    // a codeword broken off while RV2 waits for its parity: RV2 is cancelled
+    @(negedge core_clk);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_NACK);
+    plan_feedback(q, PLAN_NACK);
+    first = retx_count[q];
+    push_encoder(0, 11);
+    wait_encoder_plan("codeword held at beat 11");
+    while (!(tx_state[q] == TX_ACTIVE && tx_queued[q] && tx_rv_last[q] == 2) && cycle - encoder_beat_cycle[11] < 400) @(negedge core_clk);
+    if (tx_rv_last[q] != 2) fail("RV2 was not queued");
+    push_encoder(14, 14);
+    wait_encoder_plan("beat out of order");
+    cycles(100);
+    if (retx_count[q] != first + 1) fail("RV2 of an aborted codeword was sent");
+    encoder_on = 1;
+
+    // retransmissions in the free slots while the encoder streams
+    @(negedge core_clk);
+    far_rx_on        = 1;
+    far_rx_delay_min = 2;
+    far_rx_delay_max = 3;
+    for (int i = 0; i < 4; i++) far_rx_nack_percent[i] = 100;
+    encoder_codewords = NONE;
+    cycles(1500);
+
+    // slow far end: every transmit process busy, retransmissions queued behind each other
+    @(negedge core_clk);
+    far_rx_delay_min = 20;
+    far_rx_delay_max = 90;
+    far_rx_lose_percent = 5;
+    for (int i = 0; i < 4; i++) far_rx_nack_percent[i] = 70;
+    encoder_gap_percent = 10;
+    cycles(2500);
+
+    drain("transmit");
+    check_counters("transmit");
+  endtask
+
+  function automatic int retx_total(logic [7:0] processes);
+    int total;
+    total = 0;
+    for (int q = 0; q < PROCESSES; q++) if (processes[q]) total += retx_count[q];
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit          error;
+    bit          ndi;
+    start_default(1'b0);
+    traffic_mixed();
+
+    // minimum length in the middle of an encoder codeword, which then goes on
+    cycles(600);
+    while (!(encoder_next > 3 && encoder_next < 12)) @(negedge core_clk);
+    core_reset(16.0 * core_period, 1'b0);
+    recover_core("reset in a codeword");
+    cycles(800);
+
+    // a longer reset, with an access in the first cycle after it on every port
+    far_on = 0;
+    cycles(100);
+    assert_core_reset();
+    decoder_flush();
+    for (int q = 0; q < PROCESSES; q++) far_rx_pending[q] = 0;
+    encoder_drop = 1;
+    #(60.0);
+    ndi = !far_ndi[0];
+    push_beat(0, 0, 0, ndi, 1'b0, NONE, 1'b0, 1'b1);
+    push_feedback(0, 0, 1'b1, 1'b1);
+    verdict_push(0, 0, 1'b1, 0, 1'b1);
+    core_rst_n = 1'b1;
+    apb_access(1'b0, REG_COUNTERS, 32'h0, data, error);
+    if (!error) fail("counter read in the first APB cycle after a core reset ended without pslverr");
+    recover_core("first cycle after the reset");
+    far_on = 0;
+    @(negedge core_clk);
+    mark(0);
+    for (int b = 1; b < 10; b++) push_beat(0, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("beats after an ignored beat 0");
+    expect_no_feedback(0, 60, "beats after an ignored beat 0");
+    far_ndi[0] = ndi;
+    far_on = 1;
+    cycles(600);
+
+    // two more at minimum length, anywhere
+    repeat (2) begin
+      cycles(random_range(200, 600));
+      core_reset(16.0 * core_period, 1'b1);
+      recover_core("reset in traffic");
+    end
+
+    // asserted just before a feedback message is due: whole messages or nothing
+    repeat (6) begin
+      cycles(random_range(150, 300));
+      wait_feedback_due();
+      core_reset(16.0 * core_period, random_percent(50));
+      recover_core("reset with feedback due");
+    end
+    cycles(600);
+
+    drain("core reset");
+    check_counters("core reset");
+    print_latencies();
+  endtask
+
+  // a verdict was taken one cycle ago, so its message reaches fbo_* around the next edges
+  task automatic wait_feedback_due();
+    int  start;
+    bit  due;
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      due = 0;
+      for (int i = 0; i < FEEDBACK_SLOTS; i++) begin
+        if (expect_used[i] && expect_kind[i] == FEEDBACK_VERDICT && expect_created[i] == cycle - 1) due = 1;
+      end
+    end while (!due && cycle - start < 3000);
+  endtask
+
+  // ==========================================================================
+  // APB reset alone
+  // ==========================================================================
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit          error;
+    start_default(1'b0);
+    traffic_mixed();
+    apb_background = 1;
+    fork
+      apb_background_reads();
+    join_none
+
+    // minimum length in traffic: the core keeps its shadow and keeps running
+    cycles(800);
+    apb_background = 0;
+    while (apb_busy) @(posedge apb_clk);
+    // the synchronizer still holds the APB domain in reset in the first cycle after the release
+    apb_reset(8.0 * apb_period, 1'b0);
+    apb_access(1'b0, REG_ID, 32'h0, data, error);
+    if (!error) fail("ID read in the first cycle after an APB reset ended without pslverr");
+    repeat (4) @(posedge apb_clk);
+    apb_expect(REG_ROT_BASE, 32'h0, "after an APB reset");
+    apb_expect(REG_ROT_STEP, 32'h0, "after an APB reset");
+    apb_expect(REG_RX_TIMEOUT, 32'h400, "after an APB reset");
+    apb_expect(REG_TX_TIMEOUT, 32'h400, "after an APB reset");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "after an APB reset");
+    wait_core_ready("after an APB reset");
+    cycles(1500);
+
+    // a write in the first cycle after the reset is dropped with an error
+    drain("before the second APB reset");
+    apb_reset(12.0 * apb_period, 1'b0);
+    apb_access(1'b1, REG_ROT_STEP, 32'h0000_0015, data, error);
+    if (!error) fail("ROT_STEP write in the first cycle after an APB reset ended without pslverr");
+    repeat (4) @(posedge apb_clk);
+    apb_expect(REG_ROT_STEP, 32'h0, "after a write in the first cycle after an APB reset");
+    wait_core_ready("second APB reset");
+    traffic_mixed();
+    cycles(800);
+
+    // new configuration after the reset reaches the core within 2 us
+    drain("before new configuration");
+    program_config(random_base(), 32'(random_range(1, 63)), 300, 450);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    traffic_mixed();
+    cycles(800);
+
+    drain("APB reset");
+    check_counters("APB reset");
+    print_latencies();
+  endtask
+
+  // ==========================================================================
+  // Resets across the clock-domain loop
+  // ==========================================================================
+  task automatic garbage_inputs(int count);
+    int quiet;
+    quiet = 0;
+    repeat (count) begin
+      @(negedge core_clk);
+      // beats keep their three-cycle spacing, which the design asserts
+      rx_valid  = (quiet >= 2) && random_percent(50);
+      quiet     = rx_valid ? 0 : quiet + 1;
+      rx_llr    = random_llr();
+      rx_pid    = 3'(random_word());
+      rx_rv     = 2'(random_word());
+      rx_beat   = 4'(random_word());
+      rx_ndi    = random_word() % 2;
+      rx_erased = random_word() % 2;
+      rx_weight = 4'(random_word());
+      fbi_valid = random_percent(20);
+      fbi_pid   = 3'(random_word());
+      fbi_rv    = 2'(random_word());
+      fbi_nack  = random_word() % 2;
+      vrd_valid = random_percent(20);
+      vrd_pid   = 3'(random_word());
+      vrd_tag   = 2'(random_word());
+      vrd_pass  = random_word() % 2;
+      enc_valid = random_percent(60);
+      enc_beat  = 4'(random_word());
+      enc_data  = {random_word(), random_word()};
+      dec_ready = random_percent(50);
+    end
+    @(negedge core_clk);
+    rx_valid  = 1'b0;
+    fbi_valid = 1'b0;
+    vrd_valid = 1'b0;
+    enc_valid = 1'b0;
+  endtask
+
+  task automatic test_reset_sweep();
+    int   offset;
+    int   pid;
+    int   reference;
+    logic [31:0] base;
+    logic [31:0] step;
+
+    // no reset at first, random inputs, then both resets together at minimum length
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    garbage_inputs(300);
+    fork
+      begin
+        @(negedge core_clk);
+        #(0.27 * core_period);
+        inputs_ignored = 1;
+        core_rst_n = 1'b0;
+        #(16.0 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(0.4);
+        apb_rst_n = 1'b0;
+        apb_model_reset();
+        #(8.0 * apb_period);
+        apb_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge apb_clk);
+    wait_core_ready("resets from a random state");
+    base = random_base();
+    step = 32'(random_range(1, 63));
+    program_config(base, step, 300, 500);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    inputs_ignored = 0;
+    pid = 0;
+    quick_check(pid, "after resets from a random state");
+
+    // core reset in each cycle of the first loop after a release, then of the loops that follow
+    for (offset = 0; offset < 140; offset += 2) begin
+      core_reset(16.0 * core_period, 1'b1);
+      if (offset < 40) begin
+        cycles(offset);
+      end else begin
+        while (!enc_ready) @(negedge core_clk);
+        cycles(offset - 40);
+      end
+      core_reset(16.0 * core_period, 1'b1);
+      recover_core("core reset sweep");
+      pid = (pid + 1) % PROCESSES;
+      quick_check(pid, $sformatf("core reset %0d cycles into the loop", offset));
+    end
+
+    // APB reset in each cycle of the loop, with the shadow kept by the core
+    for (offset = 0; offset < 120; offset += 3) begin
+      program_config(base, step, 300, 500);
+      core_reset(16.0 * core_period, 1'b1);
+      while (!enc_ready) @(negedge core_clk);
+      shadow_from_apb();
+      cycles(offset);
+      apb_reset(8.0 * apb_period);
+      recover_core("APB reset sweep");
+      pid = (pid + 1) % PROCESSES;
+      quick_check(pid, $sformatf("APB reset %0d cycles after the shadow load", offset));
+    end
+
+    // both at minimum length, overlapping at different offsets
+    for (int round = 0; round < 6; round++) begin
+      program_config(base, step, 300, 500);
+      fork
+        begin
+          core_reset(16.0 * core_period, 1'b1);
+        end
+        begin
+          #(5.0 * round);
+          apb_reset(8.0 * apb_period);
+        end
+      join
+      recover_core("both resets");
+      program_config(base, step, 300, 500);
+      #(2100.0);
+      @(negedge core_clk);
+      shadow_from_apb();
+      pid = (pid + 1) % PROCESSES;
+      quick_check(pid, "after both resets");
+    end
+
+    drain("reset sweep");
+    check_counters("reset sweep");
+    print_latencies();
+  endtask
+
+  // ==========================================================================
+  // APB registers
+  // ==========================================================================
+  task automatic test_apb();
+    logic [31:0] data;
+    bit          error;
+    logic [31:0] base;
+    logic [11:0] unmapped [7] = '{12'h038, 12'h03C, 12'h0FC, 12'h100, 12'h404, 12'h824, 12'hFFC};
+
+    // reset values, with the core still in reset
+    #(12.0 * apb_period);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    apb_expect(REG_ID, BLOCK_ID, "reset value");
+    apb_expect(REG_ROT_BASE, 32'h0, "reset value");
+    apb_expect(REG_ROT_STEP, 32'h0, "reset value");
+    apb_expect(REG_RX_TIMEOUT, 32'h400, "reset value");
+    apb_expect(REG_TX_TIMEOUT, 32'h400, "reset value");
+    apb_expect(REG_STATUS, 32'h0, "reset value with the core in reset");
+    apb_expect(REG_IRQ_STATUS, 32'h0, "reset value");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "reset value");
+    for (int i = 0; i < 6; i++) begin
+      apb_expect_error(1'b0, REG_COUNTERS + 12'(4 * i), "core register read with the core in reset");
+      apb_expect_error(1'b1, REG_COUNTERS + 12'(4 * i), "core register write with the core in reset");
+    end
+
+    // field masks, byte-lane bits of paddr, read-only registers
+    apb_write(REG_ROT_BASE, 32'hFFFF_FFFF);
+    apb_expect(REG_ROT_BASE, 32'h3F3F_3F3F, "ROT_BASE mask");
+    apb_write(REG_ROT_STEP, 32'hFFFF_FFFF);
+    apb_expect(REG_ROT_STEP, 32'h0000_003F, "ROT_STEP mask");
+    apb_write(REG_RX_TIMEOUT, 32'hFFFF_FFFF);
+    apb_expect(REG_RX_TIMEOUT, 32'h0000_FFFF, "RX_TIMEOUT mask");
+    apb_write(REG_TX_TIMEOUT, 32'hFFFF_FFFF);
+    apb_expect(REG_TX_TIMEOUT, 32'h0000_FFFF, "TX_TIMEOUT mask");
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE mask");
+    apb_write(REG_ROT_BASE | 12'h003, 32'h1122_3344);
+    apb_expect(REG_ROT_BASE | 12'h002, 32'h1122_3304, "paddr bits 1 and 0");
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, BLOCK_ID, "write to ID");
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h0, "write to STATUS");
+
+    // unmapped addresses, and a write with an error changes nothing
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], "unmapped address");
+      apb_expect_error(1'b1, unmapped[i], "unmapped address");
+    end
+    apb_expect(REG_ROT_BASE, 32'h1122_3304, "after writes to unmapped addresses");
+    apb_expect(REG_IRQ_ENABLE, 32'h0000_003F, "after writes to unmapped addresses");
+
+    // core out of reset with its configuration
+    base = random_base();
+    program_config(base, 32'(random_range(1, 63)), 200, 300);
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0000);
+    @(negedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 1'b1;
+    wait_core_ready("APB test");
+    @(negedge core_clk);
+    shadow_from_apb();
+    interrupts_known();
+    inputs_ignored = 0;
+    apb_expect(REG_STATUS, 32'h1, "STATUS with the core ready");
+    for (int i = 0; i < 6; i++) apb_expect(REG_COUNTERS + 12'(4 * i), 32'h0, "counter after reset");
+    apb_write(REG_COUNTERS + 12'h8, 32'hFFFF);
+    apb_expect(REG_COUNTERS + 12'h8, 32'h0, "write to a counter");
+
+    // each counter moves once, and each IRQ_STATUS bit follows
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0015);
+    @(negedge core_clk);
+    push_beat(2, 1, 5, 1'b0, 1'b0, NONE, 1'b1, 1'b0);
+    push_beat(3, 0, 4, 1'b0, 1'b0, NONE, 1'b1, 1'b0);
+    push_feedback(4, 0, 1'b1, 1'b0);
+    push_encoder(0, 2);
+    push_encoder(5, 5);
+    wait_beats_sent("counter events");
+    wait_encoder_plan("counter events");
+    drain("counter events");
+    check_counters("one event on four counters");
+    timer_release(1);
+    tx_drop();
+    drain("release and drop");
+    check_counters("release and drop");
+
+    // enables change the interrupt without touching the status
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0000);
+    push_feedback(5, 1, 1'b0, 1'b0);
+    drain("interrupt masked");
+    #(600.0);
+    apb_read(REG_IRQ_STATUS, data);
+    if (data != 32'h20) fail($sformatf("IRQ_STATUS reads %08h, expected 00000020", data));
+    repeat (3) @(posedge apb_clk);
+    if (apb_irq) fail("apb_irq high with IRQ_ENABLE clear");
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0020);
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) fail("apb_irq low with IRQ_STATUS and IRQ_ENABLE set");
+    apb_write(REG_IRQ_STATUS, 32'h0000_001F);
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) fail("W1C of other bits cleared the interrupt");
+    check_counters("interrupt masked");
+
+    // core registers while the core is in reset
+    assert_core_reset();
+    #(150.0);
+    apb_expect(REG_STATUS, 32'h0, "STATUS with the core in reset");
+    apb_expect_error(1'b0, REG_COUNTERS + 12'h4, "counter with the core in reset");
+    apb_expect(REG_ID, BLOCK_ID, "ID with the core in reset");
+    apb_expect_error(1'b1, REG_COUNTERS + 12'h4, "core register write with the core in reset");
+    core_rst_n = 1'b1;
+    recover_core("APB test");
+    for (int i = 0; i < 6; i++) apb_expect(REG_COUNTERS + 12'(4 * i), 32'h0, "counter after a core reset");
+    check_counters("after a core reset");
+
+    // a configuration write reaches the core within 2 us
+    apb_write(REG_ROT_STEP, 32'(random_range(1, 63)));
+    apb_write(REG_ROT_BASE, random_base());
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    for (int p = 0; p < 4; p++) quick_check(p, "new rotation");
+    drain("APB");
+    check_counters("APB");
+    print_latencies();
+  endtask
+
+  // a receive process released by RX_TIMEOUT
+  task automatic timer_release(int pid);
+    bit ndi;
+    ndi = next_ndi(pid);
+    plan_verdict(pid, PLAN_FAIL);
+    send_transmission(pid, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(pid, 0, 1'b1, "timer release");
+    cycles(shadow_rx_timeout + 40);
+  endtask
+
+  // transmit process dropped after four NACKs
+  task automatic tx_drop();
+    int q;
+    @(negedge core_clk);
+    q = lowest_idle();
+    for (int i = 0; i < 4; i++) plan_feedback(q, PLAN_NACK);
+    push_encoder(0, 15);
+    wait_encoder_plan("transmit drop");
+    wait_transmit_idle("transmit drop");
+  endtask
+
+  // ==========================================================================
+  // Random mixed traffic
+  // ==========================================================================
+  task automatic test_mixed();
+    start_default(seed_value % 2 == 1);
+    traffic_mixed();
+    far_processes        = random_range(2, 8);
+    far_erase_percent    = random_range(0, 25);
+    far_lose_percent     = random_range(0, 6);
+    decoder_stall_percent = random_range(0, 10);
+    decoder_pass_percent = random_range(20, 80);
+    encoder_gap_percent  = random_range(0, 20);
+    encoder_skip_percent = random_range(0, 1);
+    apb_background = 1;
+    fork
+      apb_background_reads();
+    join_none
+    cycles(3000);
+
+    // one reset of a random kind
+    apb_background = 0;
+    while (apb_busy) @(posedge apb_clk);
+    case (random_range(0, 2))
+      0: begin
+        core_reset(random_range(16, 40) * core_period, random_percent(50));
+        recover_core("mixed core reset");
+      end
+      1: begin
+        apb_reset(random_range(8, 20) * apb_period);
+        wait_core_ready("mixed APB reset");
+      end
+      default: begin
+        // the core stays in reset until the APB side is written again
+        assert_core_reset();
+        note("core reset until the APB side is reprogrammed");
+        decoder_flush();
+        for (int q = 0; q < PROCESSES; q++) far_rx_pending[q] = 0;
+        encoder_drop = 1;
+        #(random_range(0, 20) * 1.0);
+        apb_reset(random_range(8, 12) * apb_period);
+        program_config(random_base(), 32'(random_range(1, 63)), 320, 500);
+        core_rst_n = 1'b1;
+        recover_core("mixed resets");
+      end
+    endcase
+    apb_background = 1;
+    fork
+      apb_background_reads();
+    join_none
+    cycles(3000);
+
+    // new configuration between bursts
+    apb_background = 0;
+    drain("mixed, before new configuration");
+    program_config(random_base(), 32'(random_range(1, 63)), 320, 500);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    traffic_mixed();
+    cycles(3000);
+
+    drain("mixed");
+    check_counters("mixed");
+    print_latencies();
+  endtask

@@ -53,10 +53,12 @@ fbi_valid    1      in   west   Far-end feedback valid
 fbi_pid      3      in   west   Process that the feedback answers
 fbi_rv       2      in   west   RV that the feedback answers
 fbi_nack     1      in   west   1 for NACK, 0 for ACK
+fbi_ndi      1      in   west   NDI of the codeword that the feedback answers
 fbo_valid    1      out  west   Feedback to the far end valid
 fbo_pid      3      out  west   Process that the feedback answers
 fbo_rv       2      out  west   RV that the feedback answers
 fbo_nack     1      out  west   1 for NACK, 0 for ACK
+fbo_ndi      1      out  west   NDI of the codeword that the feedback answers
 dec_valid    1      out  east   Replay beat valid
 dec_ready    1      in   east   Decoder accepts the replay beat
 dec_data     384    out  east   Combined row, lane i in bits 6i+5:6i
@@ -195,6 +197,11 @@ verdict and vrd_tag equals its replay tag. Any other verdict is dropped and
 counts in RX_UNEXPECTED. A taken verdict in cycle 0 gives fbo_* in cycle 3
 when no other feedback is waiting (limit 4 cycles).
 
+The replay tag is 2 bits, so it wraps after four replays of one process.
+The decoder must therefore answer each replay that does not end with
+dec_abort before the fourth later replay of the same process starts. A
+verdict that comes later can be taken for the wrong replay.
+
 4.4 Soft-buffer read port
 -------------------------
 
@@ -216,7 +223,8 @@ least three cycles apart (specification, section 4).
 ----------------
 
 fbo_valid is 1 for exactly one cycle for each feedback message, with
-fbo_pid, fbo_rv and fbo_nack. Messages come from taken verdicts, from empty
+fbo_pid, fbo_rv, fbo_nack and fbo_ndi (the NDI of the codeword answered).
+Messages come from taken verdicts, from empty
 replays (a NACK), and from repeated ACKs (specification, section 5.1). Each
 process holds at most one waiting message. A newer message for a process
 replaces a waiting one, and the replaced message is counted in
@@ -226,10 +234,12 @@ round-robin in process order (order free).
 5.2 Feedback in
 ---------------
 
-A message in a cycle with fbi_valid at 1 answers transmission fbi_rv of
-transmit process fbi_pid. Its effect is given by the transmit state table
+A message in a cycle with fbi_valid at 1 answers transmission fbi_rv of the
+codeword with NDI fbi_ndi on transmit process fbi_pid. Its effect is given
+by the transmit state table
 (specification, section 5.2). Feedback for a process that does not await
-it, or for an older RV, is dropped and counts in FB_UNEXPECTED.
+it, for an older RV or with another NDI, is dropped and counts in
+FB_UNEXPECTED.
 
 6 Encoder (enc) and modulator (tx)
 ==================================
@@ -263,8 +273,8 @@ process with tx_rv k and tx_beat 0 and 1. Its beats go in the tx_* slots
 that no encoder beat 0 to 9 uses. One retransmission is sent at a time, and
 the next is taken round-robin in process order after the last one served
 (order free). Its two beats need not be in adjacent cycles, and once its
-first beat is sent its second is sent too, even if the process is released
-in between.
+first beat is sent its second is sent only while the process is still
+ACTIVE with that RV queued.
 
 A retransmission waits until both of its parity beats have been written by
 the encoder. It is cancelled when the codeword is aborted.

@@ -186,11 +186,14 @@ any              new                               Accept. Clear the map bits, t
                                                    abort the process's replay, RECEIVING
 IDLE             acknowledged, NDI ok, RV 1 to 3,  Not combined. On beat 1 send the ACK again
                  beat 0 or 1                       for its RV
+IDLE             acknowledged, other NDI           Drop, RX_UNEXPECTED, clear acknowledged
 IDLE             other                             Drop, RX_UNEXPECTED
 RECEIVING        NDI ok, same or higher            Accept
 AWAIT_VERDICT    NDI ok, higher                    Accept, RECEIVING (the pending verdict
                                                    is no longer taken)
 AWAIT_RETX       NDI ok, higher                    Accept, RECEIVING, timer stopped
+other than IDLE  other NDI                         Drop, RX_UNEXPECTED, abort the process's
+                                                   replay, IDLE, RX_RELEASED
 other than IDLE  other                             Drop, RX_UNEXPECTED
 ===============  ================================  ==========================================
 
@@ -205,13 +208,18 @@ with another tag is dropped and counts in RX_UNEXPECTED.
 =======  ========  =========================================================
 Verdict  RV taken  Action
 =======  ========  =========================================================
-pass     any       ACK for the RV, IDLE, acknowledged
+pass     any       ACK for the RV, IDLE, acknowledged, timer loaded
 fail     0 to 2    NACK for the RV, AWAIT_RETX, timer loaded with RX_TIMEOUT
 fail     3         NACK for the RV, IDLE, not acknowledged, RX_RELEASED
 =======  ========  =========================================================
 
-In AWAIT_RETX the timer counts down once a cycle. When it reaches zero the
-process goes IDLE, not acknowledged, and RX_RELEASED counts.
+The timer counts down once a cycle in RECEIVING, in AWAIT_RETX and in IDLE
+while acknowledged. Every accepted beat in RECEIVING loads it with
+RX_TIMEOUT, and so does an ACK. When it reaches zero in RECEIVING or
+AWAIT_RETX the process goes IDLE, not acknowledged, and RX_RELEASED counts.
+When it reaches zero in IDLE the acknowledged flag is cleared, which ends
+the window in which a lost ACK is repeated. RX_TIMEOUT must exceed the far
+end's TX_TIMEOUT plus the link's round trip.
 
 Several events for one process in one cycle act in this order: timer
 expiry, verdict, empty replay, beat. An event after the first sees the state
@@ -241,11 +249,16 @@ ACTIVE, idle     NACK for the last RV, RV 0 to 2       RV plus 1, queued, timer 
 ACTIVE, idle     NACK for the last RV, RV 3            IDLE, TX_DROPPED
 ACTIVE, idle     timer reaches zero                    As a NACK for the last RV
 ACTIVE           last beat of its retransmission sent  Not queued, timer loaded with TX_TIMEOUT
-any              other feedback                        Drop, FB_UNEXPECTED
+any              other feedback, or other NDI          Drop, FB_UNEXPECTED
 ===============  ====================================  ========================================
 
-A queued retransmission of RV k waits until the parity count is at least
-2k, so it never sends parity that the encoder has not delivered.
+Feedback carries the NDI of the codeword that it answers (fbi_ndi), and
+feedback whose NDI differs from the process's is dropped. A queued
+retransmission of RV k waits until the parity count is at least 2k, so it
+never sends parity that the encoder has not delivered. The second beat of a
+retransmission is sent only while its process is still ACTIVE with that RV
+queued, so a released or restarted process never sends a beat of the old
+codeword with the new NDI.
 
 enc_ready is 0 at a codeword boundary while no transmit process is IDLE, so
 a ninth codeword never overwrites the parity of a busy process.
@@ -256,9 +269,9 @@ a ninth codeword never overwrites the parity of a busy process.
 The following table lists the points that the plan left open and what was
 decided, with the reason.
 
-=================================  ======================================================
+=================================  =======================================================
 Point                              Decision
-=================================  ======================================================
+=================================  =======================================================
 Missed RV0 and a stale ACK         rx_ndi and tx_ndi carry a new-data indicator that
                                    toggles per codeword of a process. An ACK is repeated
                                    only for the acknowledged codeword's NDI.
@@ -271,7 +284,36 @@ Retransmission before its parity   A queued RV waits for its parity beats.
 Order of queued replays, feedback  Round-robin in process order.
 and retransmissions
 Reset assertion                    Synchronous through one stage after the synchronizer.
-=================================  ======================================================
+Feedback for an aborted codeword   fbo_ndi and fbi_ndi carry the NDI of the codeword
+                                   that the feedback answers, so a late ACK cannot release
+                                   the next codeword of the process.
+Beat of another codeword           A beat with the other NDI (not an RV0 beat 0) releases
+                                   the process, so a repeated ACK cannot answer a codeword
+                                   two NDI toggles later.
+Lost codeword                      The receive timer also runs in RECEIVING and after an
+                                   ACK, so no process holds a lost codeword for ever.
+=================================  =======================================================
+
+5.4 Model results
+-----------------
+
+The protocol model (formal/harq_protocol.m) found five faults in the first
+version of this section, each now fixed above, and each kept as a test case
+in tests/cases/model_*.txt: a retransmission's second beat sent after its
+process restarted, an ACK without an NDI releasing the next codeword, a
+repeated ACK answering a codeword two NDI toggles later, a stale verdict
+taken after the 2-bit tag wrapped, and a process held for ever in
+RECEIVING. The pipeline model (formal/harq_pipeline.m) found no fault and
+confirmed that a combine read needs no forwarding at three-cycle spacing.
+
+Two limits remain and are stated here rather than removed. First, a one-bit
+NDI can still alias when a codeword vanishes entirely (every beat lost, or
+aborted with its beat 0 lost) and the next one also loses its beat 0.
+Second, the 2-bit replay tag wraps after four replays of one process, so
+the decoder must answer each replay before the fourth later replay of the
+same process starts. The model checks two processes, two faults on one of
+them, one message in flight on each link and a one-bit tag, and leaves out
+resets and the clock crossing.
 
 6 Clocks, resets and test
 =========================

@@ -1,0 +1,684 @@
+-- ============================================================================
+-- harq_protocol.m : HARQ process, replay and feedback protocol
+-- ============================================================================
+--
+-- One link direction is modelled. The far-end transmitter runs the transmit
+-- table, our receiver runs the receive table, and our decoder verdicts return
+-- to it as feedback. Our transmitter and the far-end receiver run the same
+-- two tables in the other direction.
+--
+-- Abstractions and limits of this model:
+--   Every RV has two beats. Beat 1 of RV0 stands for RV0 beats 1 to 9.
+--   The parity store is one flag per process (all six beats written).
+--   The forward link and the feedback link each hold one message in flight.
+--   The replay tag has one bit. With one replay per process awaiting a
+--   verdict, a wider tag only removes cases.
+--   Faults (a lost beat or feedback, an encoder abort, an early timer) are
+--   limited to FAULTS on process 0. Process 1 is fault-free and exists to
+--   contend for the link, the replay sequencer, the decoder and the
+--   retransmission slot. A timer that expires with nothing of its process
+--   in flight is not a fault.
+--   A codeword identity is a ghost generation bit per process. The far end
+--   starts a codeword only while nothing is left of the codeword two before
+--   it on that process, unless the receiver has seen a beat of the one
+--   before. That is the limit of a one-bit NDI.
+
+const
+  PROCS          : 2;
+  FAULTS         : 2;
+  DECODER_DEPTH  : 2;
+
+type
+  Pid     : 0 .. PROCS - 1;
+  Rv      : 0 .. 3;
+  BeatIdx : 0 .. 1;
+  Tag     : 0 .. 1;
+  Gen     : 0 .. 1;
+
+  TxState : enum { TX_IDLE, TX_SENDING, TX_ACTIVE };
+  RxState : enum { RX_IDLE, RX_RECEIVING, RX_AWAIT_VERDICT, RX_AWAIT_RETX };
+
+  TxProcess : record
+    state  : TxState;
+    rv     : Rv;
+    queued : boolean;
+    parity : boolean;
+    next   : BeatIdx;
+    ndi    : boolean;
+    gen    : Gen;
+  end;
+
+  RxProcess : record
+    state : RxState;
+    rv    : Rv;
+    beat  : BeatIdx;
+    ndi   : boolean;
+    acked : boolean;
+    tag   : Tag;
+    valid : boolean;
+    gen   : Gen;
+  end;
+
+  LinkBeat : record
+    pid  : Pid;
+    rv   : Rv;
+    beat : BeatIdx;
+    ndi  : boolean;
+    gen  : Gen;
+  end;
+
+  Feedback : record
+    pid  : Pid;
+    rv   : Rv;
+    nack : boolean;
+    ndi  : boolean;
+    gen  : Gen;
+  end;
+
+  Replay : record
+    pid : Pid;
+    tag : Tag;
+    gen : Gen;
+  end;
+
+var
+  tx              : array [Pid] of TxProcess;
+  rx              : array [Pid] of RxProcess;
+
+  link_valid      : boolean;
+  link            : LinkBeat;
+  feedback_valid  : boolean;
+  feedback        : Feedback;
+  waiting_valid   : array [Pid] of boolean;
+  waiting         : array [Pid] of Feedback;
+
+  replay_queued   : array [Pid] of boolean;
+  outstanding     : array [Pid] of boolean;
+  sequencer_busy  : boolean;
+  sequencer       : Replay;
+  decoder         : array [0 .. DECODER_DEPTH - 1] of Replay;
+  decoder_count   : 0 .. DECODER_DEPTH;
+
+  retx_busy       : boolean;
+  retx_pid        : Pid;
+  retx_rv         : Rv;
+  retx_ndi        : boolean;
+  retx_gen        : Gen;
+
+  rx_unexpected   : boolean;
+  fb_unexpected   : boolean;
+
+  passed          : array [Pid] of Gen;
+  seen            : array [Pid] of boolean;
+  faults          : 0 .. FAULTS;
+
+-- ============================================================================
+-- Fault budget and environment
+-- ============================================================================
+
+function Spare(p : Pid) : boolean;
+begin
+  return p = 0 & faults < FAULTS;
+end;
+
+procedure Fault(p : Pid);
+begin
+  assert p = 0 & faults < FAULTS "fault outside the budget";
+  faults := faults + 1;
+end;
+
+function Quiet(p : Pid) : boolean;
+begin
+  if link_valid & link.pid = p then return false; endif;
+  if feedback_valid & feedback.pid = p then return false; endif;
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].pid = p then return false; endif;
+    endif;
+  endfor;
+  return !waiting_valid[p] & !replay_queued[p] &
+         !(sequencer_busy & sequencer.pid = p) &
+         !(retx_busy & retx_pid = p);
+end;
+
+function ReplaysInFlight(p : Pid) : 0 .. DECODER_DEPTH + 1;
+var count : 0 .. DECODER_DEPTH + 1;
+begin
+  count := 0;
+  if sequencer_busy & sequencer.pid = p then
+    count := 1;
+  endif;
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].pid = p then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function GivenUp(p : Pid) : boolean;
+begin
+  return Quiet(p) & (tx[p].state = TX_IDLE | tx[p].gen != rx[p].gen);
+end;
+
+-- Something is left of the codeword before the last one on the process
+function Stale(p : Pid) : boolean;
+var g : Gen;
+begin
+  g := tx[p].gen;
+  if (rx[p].state != RX_IDLE | rx[p].acked) & rx[p].gen != g & !seen[p] then
+    return true;
+  endif;
+  if link_valid & link.pid = p & link.gen != g then return true; endif;
+  if feedback_valid & feedback.pid = p & feedback.gen != g then return true; endif;
+  if waiting_valid[p] & waiting[p].gen != g then return true; endif;
+  if replay_queued[p] & rx[p].gen != g then return true; endif;
+  if sequencer_busy & sequencer.pid = p & sequencer.gen != g then return true; endif;
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].pid = p & decoder[i].gen != g then return true; endif;
+    endif;
+  endfor;
+  return retx_busy & retx_pid = p & retx_gen != g;
+end;
+
+-- ============================================================================
+-- Links
+-- ============================================================================
+
+procedure SendBeat(p : Pid; rv : Rv; beat : BeatIdx; ndi : boolean; gen : Gen; lost : boolean);
+begin
+  if lost then
+    Fault(p);
+  else
+    link_valid := true;
+    link.pid   := p;
+    link.rv    := rv;
+    link.beat  := beat;
+    link.ndi   := ndi;
+    link.gen   := gen;
+  endif;
+end;
+
+procedure PopDecoder();
+begin
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < DECODER_DEPTH - 1 then
+      decoder[i] := decoder[i + 1];
+    endif;
+  endfor;
+  undefine decoder[DECODER_DEPTH - 1];
+  decoder_count := decoder_count - 1;
+end;
+
+-- ============================================================================
+-- Receive side
+-- ============================================================================
+
+procedure QueueFeedback(p : Pid; rv : Rv; nack : boolean);
+begin
+  -- FB_REPLACED shares RX_UNEXPECTED
+  if waiting_valid[p] then
+    rx_unexpected := true;
+  endif;
+  waiting_valid[p] := true;
+  waiting[p].pid   := p;
+  waiting[p].rv    := rv;
+  waiting[p].nack  := nack;
+  waiting[p].ndi   := rx[p].ndi;
+  waiting[p].gen   := rx[p].gen;
+end;
+
+procedure ReleaseRx(p : Pid; acked : boolean);
+begin
+  rx[p].state := RX_IDLE;
+  undefine rx[p].rv;
+  undefine rx[p].beat;
+  rx[p].acked := acked;
+  if !acked then
+    undefine rx[p].ndi;
+    undefine rx[p].gen;
+  endif;
+end;
+
+procedure AbortReplay(p : Pid);
+begin
+  replay_queued[p] := false;
+  if sequencer_busy & sequencer.pid = p then
+    cover "replay in progress aborted" true;
+    sequencer_busy := false;
+    undefine sequencer;
+    outstanding[p] := false;
+  endif;
+end;
+
+procedure Verdict(p : Pid; tag : Tag; pass : boolean; gen : Gen);
+begin
+  if rx[p].state = RX_AWAIT_VERDICT & tag = rx[p].tag & !replay_queued[p] then
+    assert gen = rx[p].gen "verdict taken for another codeword";
+    QueueFeedback(p, rx[p].rv, !pass);
+    if pass then
+      passed[p] := rx[p].gen;
+      ReleaseRx(p, true);
+    elsif rx[p].rv < 3 then
+      rx[p].state := RX_AWAIT_RETX;
+    else
+      ReleaseRx(p, false);
+    endif;
+  else
+    if rx[p].state = RX_AWAIT_VERDICT then
+      cover "verdict dropped while a replay is queued" replay_queued[p];
+    endif;
+    rx_unexpected := true;
+  endif;
+end;
+
+procedure ReceiveBeat(m : LinkBeat; erased : boolean);
+var p : Pid;
+begin
+  p := m.pid;
+  if m.gen = tx[p].gen then
+    seen[p] := true;
+  endif;
+
+  -- new codeword
+  if m.rv = 0 & m.beat = 0 then
+    rx[p].state := RX_RECEIVING;
+    rx[p].rv    := 0;
+    rx[p].beat  := 0;
+    rx[p].ndi   := m.ndi;
+    rx[p].gen   := m.gen;
+    rx[p].valid := !erased;
+    undefine rx[p].acked;
+    AbortReplay(p);
+
+  -- acknowledged codeword
+  elsif rx[p].state = RX_IDLE & rx[p].acked & m.ndi = rx[p].ndi & m.rv >= 1 then
+    if m.beat = 1 then
+      cover "ACK sent again" true;
+      QueueFeedback(p, m.rv, false);
+    endif;
+
+  elsif rx[p].state = RX_IDLE & !rx[p].acked then
+    rx_unexpected := true;
+
+  -- The far end has moved to the next codeword, so this one is given up.
+  elsif m.ndi != rx[p].ndi then
+    assert m.gen = tx[p].gen "receiver released by a beat of an earlier codeword";
+    cover "receiver released by a beat of the next codeword" rx[p].state != RX_IDLE;
+    ReleaseRx(p, false);
+    AbortReplay(p);
+    rx_unexpected := true;
+
+  elsif rx[p].state = RX_IDLE then
+    rx_unexpected := true;
+
+  elsif m.rv > rx[p].rv |
+        (rx[p].state = RX_RECEIVING & m.rv = rx[p].rv & m.beat > rx[p].beat) then
+    assert m.gen = rx[p].gen "beat combined into another codeword";
+    assert m.rv > rx[p].rv | m.beat > rx[p].beat "beats combined out of order";
+    rx[p].rv   := m.rv;
+    rx[p].beat := m.beat;
+    if !erased then
+      rx[p].valid := true;
+    endif;
+    if m.beat = 1 then
+      replay_queued[p] := true;
+      rx[p].state := RX_AWAIT_VERDICT;
+    else
+      rx[p].state := RX_RECEIVING;
+    endif;
+
+  else
+    rx_unexpected := true;
+  endif;
+end;
+
+-- ============================================================================
+-- Transmit side
+-- ============================================================================
+
+procedure ReleaseTx(p : Pid);
+begin
+  tx[p].state := TX_IDLE;
+  undefine tx[p].rv;
+  undefine tx[p].queued;
+  undefine tx[p].parity;
+  undefine tx[p].next;
+end;
+
+procedure NackLast(p : Pid);
+begin
+  if tx[p].rv < 3 then
+    tx[p].rv     := tx[p].rv + 1;
+    tx[p].queued := true;
+  else
+    ReleaseTx(p);
+  endif;
+end;
+
+procedure ReceiveFeedback(m : Feedback);
+var p : Pid;
+begin
+  p := m.pid;
+  if m.ndi != tx[p].ndi then
+    cover "feedback of the previous codeword dropped" tx[p].state = TX_ACTIVE;
+    fb_unexpected := true;
+  elsif tx[p].state = TX_ACTIVE & !m.nack & m.rv <= tx[p].rv then
+    assert !isundefined(passed[p]) & passed[p] = tx[p].gen "codeword delivered without a pass";
+    ReleaseTx(p);
+  elsif tx[p].state = TX_ACTIVE & !tx[p].queued & m.nack & m.rv = tx[p].rv then
+    NackLast(p);
+  else
+    fb_unexpected := true;
+  endif;
+end;
+
+function RetxLive() : boolean;
+begin
+  return tx[retx_pid].state = TX_ACTIVE & tx[retx_pid].queued &
+         tx[retx_pid].ndi = retx_ndi & tx[retx_pid].rv = retx_rv;
+end;
+
+function EncoderOpen() : boolean;
+begin
+  return exists q : Pid do
+           tx[q].state = TX_SENDING | (tx[q].state = TX_ACTIVE & !tx[q].parity)
+         endexists;
+end;
+
+function LowestIdle(p : Pid) : boolean;
+begin
+  return tx[p].state = TX_IDLE &
+         forall q : Pid do q >= p | tx[q].state != TX_IDLE endforall;
+end;
+
+-- ============================================================================
+-- Reset
+-- ============================================================================
+
+startstate
+begin
+  for p : Pid do
+    tx[p].state := TX_IDLE;
+    tx[p].ndi   := false;
+    tx[p].gen   := 0;
+    undefine tx[p].rv;
+    undefine tx[p].queued;
+    undefine tx[p].parity;
+    undefine tx[p].next;
+
+    rx[p].state := RX_IDLE;
+    rx[p].acked := false;
+    rx[p].tag   := 0;
+    rx[p].valid := false;
+    undefine rx[p].rv;
+    undefine rx[p].beat;
+    undefine rx[p].ndi;
+    undefine rx[p].gen;
+
+    waiting_valid[p] := false;
+    undefine waiting[p];
+    replay_queued[p] := false;
+    outstanding[p]   := false;
+    undefine passed[p];
+    seen[p] := true;
+  endfor;
+
+  link_valid := false;
+  undefine link;
+  feedback_valid := false;
+  undefine feedback;
+  sequencer_busy := false;
+  undefine sequencer;
+  undefine decoder;
+  decoder_count := 0;
+  retx_busy := false;
+  undefine retx_pid;
+  undefine retx_rv;
+  undefine retx_ndi;
+  undefine retx_gen;
+  rx_unexpected := false;
+  fb_unexpected := false;
+  faults := 0;
+end;
+
+-- ============================================================================
+-- Far-end transmitter
+-- ============================================================================
+
+ruleset p : Pid do
+
+  rule "encoder starts a codeword"
+    !EncoderOpen() & LowestIdle(p) & !Stale(p)
+  ==>
+  begin
+    tx[p].state  := TX_SENDING;
+    tx[p].ndi    := !tx[p].ndi;
+    tx[p].gen    := 1 - tx[p].gen;
+    tx[p].rv     := 0;
+    tx[p].queued := false;
+    tx[p].parity := false;
+    tx[p].next   := 0;
+    undefine passed[p];
+    seen[p] := false;
+  end;
+
+  ruleset lost : boolean do
+    rule "RV0 beat sent"
+      tx[p].state = TX_SENDING & !link_valid & (!lost | Spare(p))
+    ==>
+    begin
+      SendBeat(p, 0, tx[p].next, tx[p].ndi, tx[p].gen, lost);
+      if tx[p].next = 1 then
+        tx[p].state := TX_ACTIVE;
+        undefine tx[p].next;
+      else
+        tx[p].next := 1;
+      endif;
+    end;
+
+    rule "retransmission beat 0 sent"
+      !retx_busy & tx[p].state = TX_ACTIVE & tx[p].queued & tx[p].parity &
+      !link_valid & (!lost | Spare(p))
+    ==>
+    begin
+      SendBeat(p, tx[p].rv, 0, tx[p].ndi, tx[p].gen, lost);
+      retx_busy := true;
+      retx_pid  := p;
+      retx_rv   := tx[p].rv;
+      retx_ndi  := tx[p].ndi;
+      retx_gen  := tx[p].gen;
+    end;
+
+    rule "retransmission beat 1 sent"
+      retx_busy & retx_pid = p & RetxLive() & !link_valid & (!lost | Spare(p))
+    ==>
+    begin
+      SendBeat(p, retx_rv, 1, retx_ndi, retx_gen, lost);
+      tx[p].queued := false;
+      retx_busy := false;
+      undefine retx_pid;
+      undefine retx_rv;
+      undefine retx_ndi;
+      undefine retx_gen;
+    end;
+  endruleset;
+
+  -- A retransmission whose process was released after its first beat is
+  -- not finished, because its second beat could land in the next codeword.
+  rule "retransmission withheld"
+    retx_busy & retx_pid = p & !RetxLive()
+  ==>
+  begin
+    cover "retransmission second beat withheld" tx[p].state != TX_IDLE;
+    retx_busy := false;
+    undefine retx_pid;
+    undefine retx_rv;
+    undefine retx_ndi;
+    undefine retx_gen;
+  end;
+
+  rule "parity beats written"
+    tx[p].state = TX_ACTIVE & !tx[p].parity
+  ==>
+  begin
+    tx[p].parity := true;
+  end;
+
+  rule "encoder codeword aborted"
+    Spare(p) &
+    ((tx[p].state = TX_SENDING & tx[p].next = 1) |
+     (tx[p].state = TX_ACTIVE & !tx[p].parity))
+  ==>
+  begin
+    Fault(p);
+    ReleaseTx(p);
+  end;
+
+  rule "transmit timer expires"
+    tx[p].state = TX_ACTIVE & !tx[p].queued & (Quiet(p) | Spare(p))
+  ==>
+  begin
+    if !Quiet(p) then
+      Fault(p);
+    endif;
+    NackLast(p);
+  end;
+
+endruleset;
+
+-- ============================================================================
+-- Links and decoder
+-- ============================================================================
+
+ruleset erased : boolean do
+  rule "beat delivered"
+    link_valid
+  ==>
+  var m : LinkBeat;
+  begin
+    m := link;
+    link_valid := false;
+    undefine link;
+    ReceiveBeat(m, erased);
+  end;
+endruleset;
+
+rule "feedback delivered"
+  feedback_valid
+==>
+var m : Feedback;
+begin
+  m := feedback;
+  feedback_valid := false;
+  undefine feedback;
+  ReceiveFeedback(m);
+end;
+
+rule "replay sent to the decoder"
+  sequencer_busy & decoder_count < DECODER_DEPTH
+==>
+begin
+  decoder[decoder_count] := sequencer;
+  decoder_count := decoder_count + 1;
+  sequencer_busy := false;
+  undefine sequencer;
+end;
+
+ruleset pass : boolean do
+  rule "decoder verdict"
+    decoder_count > 0
+  ==>
+  var v : Replay;
+  begin
+    v := decoder[0];
+    PopDecoder();
+    outstanding[v.pid] := false;
+    Verdict(v.pid, v.tag, pass, v.gen);
+  end;
+endruleset;
+
+-- ============================================================================
+-- Our receiver
+-- ============================================================================
+
+ruleset p : Pid do
+
+  rule "replay starts"
+    !sequencer_busy & replay_queued[p] & !outstanding[p]
+  ==>
+  begin
+    replay_queued[p] := false;
+    rx[p].tag := 1 - rx[p].tag;
+    if rx[p].valid then
+      sequencer_busy := true;
+      sequencer.pid  := p;
+      sequencer.tag  := rx[p].tag;
+      sequencer.gen  := rx[p].gen;
+      outstanding[p] := true;
+    else
+      cover "empty replay" true;
+      Verdict(p, rx[p].tag, false, rx[p].gen);
+    endif;
+  end;
+
+  rule "receive timer expires"
+    (rx[p].state = RX_AWAIT_RETX | rx[p].state = RX_RECEIVING) &
+    (GivenUp(p) | Spare(p))
+  ==>
+  begin
+    if !GivenUp(p) then
+      Fault(p);
+    endif;
+    ReleaseRx(p, false);
+    AbortReplay(p);
+  end;
+
+  rule "acknowledgement window ends"
+    rx[p].state = RX_IDLE & rx[p].acked
+  ==>
+  begin
+    ReleaseRx(p, false);
+  end;
+
+  ruleset lost : boolean do
+    rule "feedback sent"
+      waiting_valid[p] & !feedback_valid & (!lost | Spare(p))
+    ==>
+    begin
+      if lost then
+        Fault(p);
+      else
+        feedback_valid := true;
+        feedback := waiting[p];
+      endif;
+      waiting_valid[p] := false;
+      undefine waiting[p];
+    end;
+  endruleset;
+
+endruleset;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "no drop counted without a fault"
+  faults > 0 | (!rx_unexpected & !fb_unexpected);
+
+invariant "one replay per process awaits a verdict"
+  forall p : Pid do ReplaysInFlight(p) = (outstanding[p] ? 1 : 0) endforall;
+
+cover "both processes await a verdict"
+  rx[0].state = RX_AWAIT_VERDICT & rx[1].state = RX_AWAIT_VERDICT;
+
+cover "process 0 fails on RV3"
+  tx[0].state = TX_ACTIVE & tx[0].rv = 3 & rx[0].state = RX_AWAIT_VERDICT;
+
+ruleset p : Pid do
+  liveness "transmit process returns to idle" tx[p].state = TX_IDLE;
+  liveness "receive process returns to idle" rx[p].state = RX_IDLE;
+endruleset;

@@ -1,0 +1,586 @@
+#!/usr/bin/env python3
+# ============================================================================
+# harq_model.py : harq_engine transaction-level reference model
+# ============================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+
+LANES = 64
+ROWS = 16
+PROCESSES = 8
+LLR_LIMIT = 31
+COUNTER_MAX = 0xFFFF
+PARITY_BEATS = 6
+
+# first mother row and beat count of each RV
+RV_LAYOUT = {0: (0, 10), 1: (10, 2), 2: (12, 2), 3: (14, 2)}
+
+RX_IDLE = "IDLE"
+RX_RECEIVING = "RECEIVING"
+RX_AWAIT_VERDICT = "AWAIT_VERDICT"
+RX_AWAIT_RETX = "AWAIT_RETX"
+
+TX_IDLE = "IDLE"
+TX_SENDING = "SENDING"
+TX_ACTIVE = "ACTIVE"
+
+
+# ============================================================================
+# Soft values
+# ============================================================================
+
+def mother_row(rv, beat):
+    """Mother row of a beat, or None when the header is outside the table."""
+    if rv not in RV_LAYOUT:
+        return None
+    first, count = RV_LAYOUT[rv]
+    if not 0 <= beat < count:
+        return None
+    return first + beat
+
+
+def last_beat(rv):
+    return RV_LAYOUT[rv][1] - 1
+
+
+def weight_llr(llr, weight):
+    return (llr * weight) // 4
+
+
+def rotation(rot_base, rot_step, rv, beat):
+    return (rot_base[rv] + rot_step * beat) % LANES
+
+
+def place_beat(llrs, weight, shift):
+    """Weight a beat and move lane j to mother lane (j + shift) mod 64."""
+    mother = [0] * LANES
+    for lane, llr in enumerate(llrs):
+        mother[(lane + shift) % LANES] = weight_llr(llr, weight)
+    return mother
+
+
+def sat31(value):
+    return max(-LLR_LIMIT, min(LLR_LIMIT, value))
+
+
+def unpack_llrs(word):
+    """Split rx_llr (256 bits) into 64 signed 4-bit LLRs, lane 0 first."""
+    llrs = []
+    for lane in range(LANES):
+        nibble = (word >> (4 * lane)) & 0xF
+        llrs.append(nibble - 16 if nibble & 0x8 else nibble)
+    return llrs
+
+
+def pack_row(lanes):
+    """Pack 64 combined LLRs into dec_data (384 bits), lane i in 6i+5:6i."""
+    word = 0
+    for lane, value in enumerate(lanes):
+        word |= (value & 0x3F) << (6 * lane)
+    return word
+
+
+# ============================================================================
+# Configuration and counters
+# ============================================================================
+
+@dataclass
+class Config:
+    rot_base: list = field(default_factory=lambda: [0, 0, 0, 0])
+    rot_step: int = 0
+    rx_timeout: int = 0x400
+    tx_timeout: int = 0x400
+
+
+class Counters:
+    NAMES = ("rx_dropped", "rx_unexpected", "rx_released",
+             "tx_dropped", "tx_aborted", "fb_unexpected")
+
+    def __init__(self):
+        for name in self.NAMES:
+            setattr(self, name, 0)
+
+    def count(self, name):
+        setattr(self, name, min(COUNTER_MAX, getattr(self, name) + 1))
+
+    def snapshot(self):
+        return {name: getattr(self, name) for name in self.NAMES}
+
+
+@dataclass
+class Feedback:
+    pid: int
+    rv: int
+    nack: bool
+    ndi: int
+
+
+@dataclass
+class Replay:
+    pid: int
+    tag: int
+    rows: list
+    aborted: bool = False
+
+    def beats(self):
+        """dec_* beats as (row, data, last, abort), data packed as on dec_data."""
+        if self.aborted:
+            return [(0, 0, True, True)]
+        beats = []
+        for index, (row, lanes) in enumerate(self.rows):
+            beats.append((row, pack_row(lanes), index == len(self.rows) - 1, False))
+        return beats
+
+
+# ============================================================================
+# Soft buffer and row-valid map
+# ============================================================================
+
+class SoftBuffer:
+    def __init__(self):
+        self.rows = [[[0] * LANES for _ in range(ROWS)] for _ in range(PROCESSES)]
+        self.valid = [[False] * ROWS for _ in range(PROCESSES)]
+
+    def clear(self, pid):
+        self.valid[pid] = [False] * ROWS
+
+    def combine(self, pid, row, mother):
+        old = self.rows[pid][row] if self.valid[pid][row] else [0] * LANES
+        self.rows[pid][row] = [sat31(a + b) for a, b in zip(old, mother)]
+        self.valid[pid][row] = True
+
+    def valid_rows(self, pid):
+        return [(row, list(self.rows[pid][row]))
+                for row in range(ROWS) if self.valid[pid][row]]
+
+
+# ============================================================================
+# Receive side
+# ============================================================================
+
+class RxProcess:
+    def __init__(self):
+        self.state = RX_IDLE
+        self.rv = None
+        self.beat = None
+        self.ndi = None
+        self.acked = False
+        self.tag = 0
+        self.timer = 0
+        self.queued = False
+        self.outstanding = False
+
+
+class Receiver:
+    def __init__(self, config, counters):
+        self.config = config
+        self.counters = counters
+        self.buffer = SoftBuffer()
+        self.processes = [RxProcess() for _ in range(PROCESSES)]
+        self.waiting = {}
+        self.active = None
+        self.last_served = PROCESSES - 1
+        self.last_sent = PROCESSES - 1
+
+    # feedback out, one waiting message per process
+    def _feedback(self, pid, rv, nack):
+        if pid in self.waiting:
+            self.counters.count("rx_unexpected")
+        self.waiting[pid] = Feedback(pid, rv, nack, self.processes[pid].ndi)
+
+    def feedback_out(self):
+        """Waiting fbo messages, round-robin from the last one served."""
+        order = [(self.last_sent + 1 + k) % PROCESSES for k in range(PROCESSES)]
+        messages = [self.waiting.pop(pid) for pid in order if pid in self.waiting]
+        if messages:
+            self.last_sent = messages[-1].pid
+        return messages
+
+    def _release(self, pid, acked):
+        process = self.processes[pid]
+        process.state = RX_IDLE
+        process.acked = acked
+        process.timer = self.config.rx_timeout if acked else 0
+        if not acked:
+            process.ndi = None
+
+    def _abort_replay(self, pid):
+        self.processes[pid].queued = False
+        if self.active is not None and self.active.pid == pid:
+            self.active.aborted = True
+            self.active = None
+            self.processes[pid].outstanding = False
+
+    # beats on rx_*
+    def beat(self, pid, rv, beat, ndi, erased, weight, llrs):
+        row = mother_row(rv, beat)
+        if row is None:
+            self.counters.count("rx_dropped")
+            return
+        process = self.processes[pid]
+
+        # new codeword in every state
+        if rv == 0 and beat == 0:
+            self._abort_replay(pid)
+            self.buffer.clear(pid)
+            process.state = RX_RECEIVING
+            process.rv, process.beat, process.ndi = 0, 0, ndi
+            process.acked = False
+            self._accept(pid, row, rv, beat, erased, weight, llrs)
+            return
+
+        if process.state == RX_IDLE:
+            if process.acked and ndi == process.ndi and rv >= 1:
+                if beat == last_beat(rv):
+                    self._feedback(pid, rv, False)
+                return
+            if process.acked and ndi != process.ndi:
+                self._release(pid, False)
+            self.counters.count("rx_unexpected")
+            return
+
+        # a beat of the next codeword gives this one up
+        if ndi != process.ndi:
+            self._release(pid, False)
+            self._abort_replay(pid)
+            self.counters.count("rx_released")
+            self.counters.count("rx_unexpected")
+            return
+
+        higher = rv > process.rv
+        same = rv == process.rv and beat > process.beat
+        if higher or (same and process.state == RX_RECEIVING):
+            process.rv, process.beat = rv, beat
+            process.state = RX_RECEIVING
+            self._accept(pid, row, rv, beat, erased, weight, llrs)
+        else:
+            self.counters.count("rx_unexpected")
+
+    def _accept(self, pid, row, rv, beat, erased, weight, llrs):
+        process = self.processes[pid]
+        if not erased:
+            shift = rotation(self.config.rot_base, self.config.rot_step, rv, beat)
+            self.buffer.combine(pid, row, place_beat(llrs, weight, shift))
+        if beat == last_beat(rv):
+            process.queued = True
+            process.state = RX_AWAIT_VERDICT
+            process.timer = 0
+        else:
+            process.timer = self.config.rx_timeout
+
+    # replay sequencer
+    def start_replay(self):
+        """Start the next queued replay, or None. An empty replay fails at once."""
+        if self.active is not None:
+            return None
+        for step in range(1, PROCESSES + 1):
+            pid = (self.last_served + step) % PROCESSES
+            process = self.processes[pid]
+            if not process.queued or process.outstanding:
+                continue
+            self.last_served = pid
+            process.queued = False
+            process.tag = (process.tag + 1) % 4
+            rows = self.buffer.valid_rows(pid)
+            if not rows:
+                self._take_verdict(pid, process.tag, False)
+                return Replay(pid, process.tag, [])
+            process.outstanding = True
+            self.active = Replay(pid, process.tag, rows)
+            return self.active
+        return None
+
+    def replay_sent(self):
+        """The active replay has read its last row."""
+        self.active = None
+
+    def verdict(self, pid, tag, passed):
+        """Verdict on vrd_*. It answers the one replay of the process without a verdict."""
+        self.processes[pid].outstanding = False
+        self._take_verdict(pid, tag, passed)
+
+    def _take_verdict(self, pid, tag, passed):
+        process = self.processes[pid]
+        if process.state != RX_AWAIT_VERDICT or tag != process.tag or process.queued:
+            self.counters.count("rx_unexpected")
+            return
+        self._feedback(pid, process.rv, not passed)
+        if passed:
+            self._release(pid, True)
+        elif process.rv < 3:
+            process.state = RX_AWAIT_RETX
+            process.timer = self.config.rx_timeout
+        else:
+            self._release(pid, False)
+            self.counters.count("rx_released")
+
+    def tick(self, cycles=1):
+        for pid, process in enumerate(self.processes):
+            if process.timer == 0:
+                continue
+            process.timer = max(0, process.timer - cycles)
+            if process.timer:
+                continue
+            if process.state in (RX_AWAIT_RETX, RX_RECEIVING):
+                self._release(pid, False)
+                self._abort_replay(pid)
+                self.counters.count("rx_released")
+            elif process.state == RX_IDLE:
+                process.acked = False
+                process.ndi = None
+
+
+# ============================================================================
+# Transmit side
+# ============================================================================
+
+class TxProcess:
+    def __init__(self):
+        self.state = TX_IDLE
+        self.rv = 0
+        self.queued = False
+        self.parity = 0
+        self.ndi = 0
+        self.timer = 0
+
+
+@dataclass
+class Retransmission:
+    pid: int
+    rv: int
+    ndi: int
+    beats: list
+
+
+class Transmitter:
+    def __init__(self, config, counters):
+        self.config = config
+        self.counters = counters
+        self.processes = [TxProcess() for _ in range(PROCESSES)]
+        self.parity = [[0] * PARITY_BEATS for _ in range(PROCESSES)]
+        self.current = None
+        self.expected_beat = 0
+        self.last_served = PROCESSES - 1
+        self.retransmission = None
+
+    def ready(self):
+        """enc_ready at this point of the encoder stream."""
+        if self.expected_beat != 0:
+            return True
+        return any(p.state == TX_IDLE for p in self.processes)
+
+    def _start(self):
+        for pid, process in enumerate(self.processes):
+            if process.state == TX_IDLE:
+                process.state = TX_SENDING
+                process.ndi ^= 1
+                process.rv = 0
+                process.queued = False
+                process.parity = 0
+                self.current = pid
+                return pid
+        return None
+
+    def _abort(self, pid):
+        process = self.processes[pid]
+        process.state = TX_IDLE
+        process.queued = False
+        self.counters.count("tx_aborted")
+
+    def encoder_beat(self, beat, data):
+        """Take one encoder beat. Returns the tx_* beat (pid, rv, beat, ndi, data) or None."""
+        if beat != self.expected_beat:
+            if self.current is not None:
+                self._abort(self.current)
+                self.current = None
+            self.expected_beat = 0
+            if beat != 0:
+                return None
+        if beat == 0:
+            if self._start() is None:
+                return None
+        pid = self.current
+        process = self.processes[pid]
+        self.expected_beat = (beat + 1) % ROWS
+        if beat == ROWS - 1:
+            self.current = None
+        if beat < RV_LAYOUT[1][0]:
+            if beat == last_beat(0):
+                process.state = TX_ACTIVE
+                process.timer = self.config.tx_timeout
+            return (pid, 0, beat, process.ndi, data)
+        self.parity[pid][beat - RV_LAYOUT[1][0]] = data
+        process.parity += 1
+        return None
+
+    def feedback(self, pid, rv, nack, ndi):
+        process = self.processes[pid]
+        if ndi != process.ndi:
+            self.counters.count("fb_unexpected")
+        elif process.state == TX_ACTIVE and not nack and rv <= process.rv:
+            process.state = TX_IDLE
+            process.queued = False
+        elif process.state == TX_ACTIVE and not process.queued and nack and rv == process.rv:
+            self._nack_last(pid)
+        else:
+            self.counters.count("fb_unexpected")
+
+    def _nack_last(self, pid):
+        process = self.processes[pid]
+        if process.rv < 3:
+            process.rv += 1
+            process.queued = True
+            process.timer = 0
+        else:
+            process.state = TX_IDLE
+            self.counters.count("tx_dropped")
+
+    def next_retransmission(self):
+        """Start the next retransmission whose parity is written, or None."""
+        if self.retransmission is not None:
+            return None
+        for step in range(1, PROCESSES + 1):
+            pid = (self.last_served + step) % PROCESSES
+            process = self.processes[pid]
+            if process.state == TX_ACTIVE and process.queued and process.parity >= 2 * process.rv:
+                self.last_served = pid
+                first = 2 * process.rv - 2
+                beats = [(pid, process.rv, b, process.ndi, self.parity[pid][first + b]) for b in (0, 1)]
+                self.retransmission = Retransmission(pid, process.rv, process.ndi, beats)
+                return self.retransmission
+        return None
+
+    def retransmission_second_beat(self):
+        """Second beat of the running retransmission, withheld once its process moved on."""
+        retx = self.retransmission
+        self.retransmission = None
+        process = self.processes[retx.pid]
+        if not (process.state == TX_ACTIVE and process.queued and
+                process.rv == retx.rv and process.ndi == retx.ndi):
+            return None
+        process.queued = False
+        process.timer = self.config.tx_timeout
+        return retx.beats[1]
+
+    def tick(self, cycles=1):
+        for pid, process in enumerate(self.processes):
+            if process.state != TX_ACTIVE or process.queued or process.timer == 0:
+                continue
+            process.timer = max(0, process.timer - cycles)
+            if process.timer == 0:
+                self._nack_last(pid)
+
+
+# ============================================================================
+# Self-check
+# ============================================================================
+
+def _check_cases():
+    cases = []
+
+    def expect(name, got, want):
+        cases.append((name, got, want))
+
+    # weighting, rotation and saturation
+    expect("weight -8 x 15", weight_llr(-8, 15), -30)
+    expect("weight 7 x 15", weight_llr(7, 15), 26)
+    expect("weight -1 x 1", weight_llr(-1, 1), -1)
+    expect("weight 3 x 2", weight_llr(3, 2), 1)
+    expect("rotation RV1 beat 1", rotation([0, 5, 0, 0], 3, 1, 1), 8)
+    expect("lane 60 at shift 8", place_beat([0] * 60 + [7, 0, 0, 0], 4, 8)[4], 7)
+    expect("sat31 high", sat31(26 + 26), 31)
+    expect("sat31 low", sat31(-30 - 30), -31)
+    expect("unpack lane 1", unpack_llrs(0x80)[1], -8)
+    expect("pack lane 1", pack_row([0, -1] + [0] * 62), 0x3F << 6)
+
+    # row-valid map: all but the last RV0 beat erased
+    config = Config()
+    counters = Counters()
+    rx = Receiver(config, counters)
+    ones = [1] * LANES
+    for b in range(10):
+        rx.beat(0, 0, b, 1, b != 9, 8, ones)
+    replay = rx.start_replay()
+    expect("erased RV0 replays row 9 only", [row for row, _ in replay.rows], [9])
+    expect("row 9 value", replay.rows[0][1][0], 2)
+
+    # fail, then RV1 combined and the replay grows
+    rx.replay_sent()
+    rx.verdict(0, replay.tag, False)
+    expect("NACK for RV0", rx.feedback_out(), [Feedback(0, 0, True, 1)])
+    rx.beat(0, 1, 0, 1, False, 4, ones)
+    rx.beat(0, 1, 1, 1, False, 4, ones)
+    replay = rx.start_replay()
+    expect("RV1 replay rows", [row for row, _ in replay.rows], [9, 10, 11])
+    expect("replay tag", replay.tag, 2)
+
+    # pass, lost ACK and the repeated ACK
+    rx.replay_sent()
+    rx.verdict(0, 2, True)
+    expect("ACK for RV1", rx.feedback_out(), [Feedback(0, 1, False, 1)])
+    rx.beat(0, 2, 0, 1, False, 4, ones)
+    rx.beat(0, 2, 1, 1, False, 4, ones)
+    expect("ACK sent again", rx.feedback_out(), [Feedback(0, 2, False, 1)])
+
+    # reused process starts from zero
+    rx.beat(0, 0, 0, 0, False, 4, [5] * LANES)
+    expect("new codeword row 0", rx.buffer.valid_rows(0)[0][1][0], 5)
+    expect("new codeword clears rows", len(rx.buffer.valid_rows(0)), 1)
+
+    # header check and a beat of the next codeword
+    rx.beat(1, 1, 2, 0, False, 4, ones)
+    expect("RX_DROPPED", counters.rx_dropped, 1)
+    rx.beat(0, 0, 5, 1, False, 4, ones)
+    expect("released by the next NDI", (rx.processes[0].state, counters.rx_released), (RX_IDLE, 1))
+
+    # empty replay gives a NACK without dec beats
+    for b in range(10):
+        rx.beat(2, 0, b, 1, True, 4, ones)
+    replay = rx.start_replay()
+    expect("empty replay", (replay.rows, rx.feedback_out()), ([], [Feedback(2, 0, True, 1)]))
+
+    # transmit: ten beats out, NACK, RV1 from the parity store
+    tx = Transmitter(config, counters)
+    sent = [tx.encoder_beat(b, 100 + b) for b in range(16)]
+    expect("tx beats 0 to 9", [s[4] for s in sent if s], list(range(100, 110)))
+    tx.feedback(0, 0, True, 1)
+    retx = tx.next_retransmission()
+    expect("RV1 first beat", retx.beats[0], (0, 1, 0, 1, 110))
+    expect("RV1 second beat", tx.retransmission_second_beat(), (0, 1, 1, 1, 111))
+    tx.feedback(0, 1, False, 0)
+    expect("feedback of another NDI", counters.fb_unexpected, 1)
+    tx.feedback(0, 1, False, 1)
+    expect("ACK releases", tx.processes[0].state, TX_IDLE)
+
+    # encoder abort and a retransmission withheld
+    tx.encoder_beat(0, 0)
+    tx.encoder_beat(3, 0)
+    expect("TX_ABORTED", (counters.tx_aborted, tx.processes[0].state), (1, TX_IDLE))
+    return cases
+
+
+def self_check():
+    failures = 0
+    cases = _check_cases()
+    for name, got, want in cases:
+        if got != want:
+            failures += 1
+            print(f"FAIL {name}: got {got!r}, expected {want!r}")
+    print(f"{len(cases) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="harq_engine reference model")
+    parser.add_argument("--check", action="store_true", help="run the built-in cases")
+    args = parser.parse_args()
+    if not args.check:
+        parser.print_help()
+        return 2
+    return self_check()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -103,8 +103,8 @@ set rx_pins [concat [bits rx_llr 0 255] [bits rx_weight 0 3] rx_erased rx_ndi \
   [bits rx_beat 0 3] [bits rx_rv 0 1] [bits rx_pid 0 2] rx_valid]
 place_edge west $side_layers $rx_pins [expr {$parity_top + 1}] $column_top
 
-set feedback_pins [concat fbo_valid [bits fbo_pid 0 2] [bits fbo_rv 0 1] fbo_nack \
-  fbi_valid [bits fbi_pid 0 2] [bits fbi_rv 0 1] fbi_nack]
+set feedback_pins [concat fbo_valid [bits fbo_pid 0 2] [bits fbo_rv 0 1] fbo_nack fbo_ndi \
+  fbi_valid [bits fbi_pid 0 2] [bits fbi_rv 0 1] fbi_nack fbi_ndi]
 place_edge west $side_layers $feedback_pins [expr {$column_top + 1}] [expr {$core_top - 1}]
 
 # ============================================================================

@@ -34,12 +34,14 @@ module harq_engine (
   input  logic [2:0]   fbi_pid,
   input  logic [1:0]   fbi_rv,
   input  logic         fbi_nack,
+  input  logic         fbi_ndi,
 
   // feedback out
   output logic         fbo_valid,
   output logic [2:0]   fbo_pid,
   output logic [1:0]   fbo_rv,
   output logic         fbo_nack,
+  output logic         fbo_ndi,
 
   // decoder feed
   output logic         dec_valid,
@@ -207,6 +209,7 @@ module harq_engine (
   logic         hdr_erased;
   logic         beat_accept;
   logic         beat_new;
+  logic         beat_release;
   logic         beat_complete;
   logic [15:0]  replay_tags;
   logic         replay_empty_valid;
@@ -237,6 +240,7 @@ module harq_engine (
     .ev_rx_dropped      (ev_rx_dropped),
     .beat_accept        (beat_accept),
     .beat_new           (beat_new),
+    .beat_release       (beat_release),
     .beat_complete      (beat_complete),
     .replay_tags        (replay_tags),
     .replay_empty_valid (replay_empty_valid),
@@ -269,6 +273,7 @@ module harq_engine (
     .hdr_ndi            (hdr_ndi),
     .beat_accept        (beat_accept),
     .beat_new           (beat_new),
+    .beat_release       (beat_release),
     .beat_complete      (beat_complete),
     .replay_tags        (replay_tags),
     .replay_empty_valid (replay_empty_valid),
@@ -282,6 +287,7 @@ module harq_engine (
     .fbo_pid            (fbo_pid),
     .fbo_rv             (fbo_rv),
     .fbo_nack           (fbo_nack),
+    .fbo_ndi            (fbo_ndi),
     .ev_rx_unexpected   (ev_rx_unexpected),
     .ev_rx_released     (ev_rx_released)
   );
@@ -300,10 +306,11 @@ module harq_engine (
   logic [2:0]  final_pid;
   logic        final_sent_valid;
   logic [2:0]  final_sent_pid;
-  logic        retx_start_valid;
-  logic [2:0]  retx_start_pid;
   logic        retx_sent_valid;
   logic [2:0]  retx_sent_pid;
+  logic [1:0]  retx_sent_rv;
+  logic        retx_sent_ndi;
+  logic        retx_sent_taken;
   logic [7:0]  tx_idle;
   logic        tx_idle_next;
   logic [7:0]  tx_ndi_state;
@@ -335,10 +342,11 @@ module harq_engine (
     .final_pid        (final_pid),
     .final_sent_valid (final_sent_valid),
     .final_sent_pid   (final_sent_pid),
-    .retx_start_valid (retx_start_valid),
-    .retx_start_pid   (retx_start_pid),
     .retx_sent_valid  (retx_sent_valid),
     .retx_sent_pid    (retx_sent_pid),
+    .retx_sent_rv     (retx_sent_rv),
+    .retx_sent_ndi    (retx_sent_ndi),
+    .retx_sent_taken  (retx_sent_taken),
     .idle             (tx_idle),
     .idle_next        (tx_idle_next),
     .ndi              (tx_ndi_state),
@@ -357,6 +365,7 @@ module harq_engine (
     .fbi_pid          (fbi_pid),
     .fbi_rv           (fbi_rv),
     .fbi_nack         (fbi_nack),
+    .fbi_ndi          (fbi_ndi),
     .assign_valid     (assign_valid),
     .assign_pid       (assign_pid),
     .abort_valid      (abort_valid),
@@ -367,10 +376,11 @@ module harq_engine (
     .final_pid        (final_pid),
     .final_sent_valid (final_sent_valid),
     .final_sent_pid   (final_sent_pid),
-    .retx_start_valid (retx_start_valid),
-    .retx_start_pid   (retx_start_pid),
     .retx_sent_valid  (retx_sent_valid),
     .retx_sent_pid    (retx_sent_pid),
+    .retx_sent_rv     (retx_sent_rv),
+    .retx_sent_ndi    (retx_sent_ndi),
+    .retx_sent_taken  (retx_sent_taken),
     .idle             (tx_idle),
     .idle_next        (tx_idle_next),
     .ndi              (tx_ndi_state),

@@ -16,6 +16,7 @@ module proc_ctrl (
   input  logic        hdr_ndi,
   output logic        beat_accept,
   output logic        beat_new,
+  output logic        beat_release,
   output logic        beat_complete,
   output logic [15:0] replay_tags,
   input  logic        replay_empty_valid,
@@ -31,6 +32,7 @@ module proc_ctrl (
   output logic [2:0]  fbo_pid,
   output logic [1:0]  fbo_rv,
   output logic        fbo_nack,
+  output logic        fbo_ndi,
 
   output logic [1:0]  ev_rx_unexpected,
   output logic [3:0]  ev_rx_released
@@ -90,6 +92,7 @@ module proc_ctrl (
   logic [7:0]      slot_valid;
   logic [7:0][1:0] slot_rv;
   logic [7:0]      slot_nack;
+  logic [7:0]      slot_ndi;
   logic [7:0]      slot_sent;
 
   // --------------------------------------------------------------------------
@@ -104,6 +107,7 @@ module proc_ctrl (
   logic [7:0] beat_take;
   logic [7:0] beat_message;
   logic [7:0] beat_reject;
+  logic [7:0] beat_release_hit;
   logic       beat_drop;
 
   // RV1 to RV3 carry beats 0 and 1 only after the header check.
@@ -113,6 +117,7 @@ module proc_ctrl (
   assign beat_new      = hdr_valid & first_beat;
   assign beat_accept   = beat_take != 8'd0;
   assign beat_complete = beat_accept & last_beat;
+  assign beat_release  = beat_release_hit != 8'd0;
   assign beat_drop     = beat_reject != 8'd0;
 
   // --------------------------------------------------------------------------
@@ -129,9 +134,13 @@ module proc_ctrl (
     logic [15:0] entry_timer;
 
     // timer expiry
+    logic timer_zero;
     logic expire;
+    logic expire_acked;
 
-    assign expire = (entry_state == AWAIT_RETX) & (entry_timer[15:1] == 15'd0);
+    assign timer_zero   = entry_timer[15:1] == 15'd0;
+    assign expire       = ((entry_state == RECEIVING) | (entry_state == AWAIT_RETX)) & timer_zero;
+    assign expire_acked = entry_acked & timer_zero;
 
     // verdict and empty replay
     logic verdict_hit;
@@ -148,13 +157,15 @@ module proc_ctrl (
     assign pass                = verdict_take[index] & verdict_pass;
     assign fail                = (verdict_take[index] & ~verdict_pass) | empty_take[index];
     assign retx_wait           = fail & (entry_rv != 2'd3);
-    assign released[index]     = expire | (fail & (entry_rv == 2'd3));
 
+    logic       freed;
     logic [1:0] state_mid;
     logic       acked_mid;
 
+    assign freed = expire | (fail & (entry_rv == 2'd3));
+
     always_comb begin
-      if (released[index] | pass) begin
+      if (freed | pass) begin
         state_mid = IDLE;
       end else if (retx_wait) begin
         state_mid = AWAIT_RETX;
@@ -163,11 +174,12 @@ module proc_ctrl (
       end
     end
 
-    assign acked_mid = pass | (entry_acked & ~released[index]);
+    assign acked_mid = pass | (entry_acked & ~expire_acked);
 
     // beat
     logic beat_hit;
     logic ndi_match;
+    logic other_ndi;
     logic higher_rv;
     logic later_beat;
     logic continues;
@@ -175,6 +187,7 @@ module proc_ctrl (
 
     assign beat_hit   = hdr_valid & (hdr_pid == index);
     assign ndi_match  = hdr_ndi == entry_ndi;
+    assign other_ndi  = beat_hit & ~first_beat & ~ndi_match;
     assign higher_rv  = hdr_rv > entry_rv;
     assign later_beat = (hdr_rv == entry_rv) & (hdr_beat > entry_beat);
 
@@ -193,12 +206,16 @@ module proc_ctrl (
     assign beat_message[index] = beat_hit & ~first_beat & repeat_ack & hdr_beat[0];
     assign beat_reject[index]  = beat_hit & ~first_beat & ~continues & ~repeat_ack;
 
+    // A beat of another codeword gives up an open one and its replay.
+    assign beat_release_hit[index] = other_ndi & (state_mid != IDLE);
+    assign released[index]         = freed | beat_release_hit[index];
+
     // entry bank
     logic entry_clk;
 
     clk_gate u_entry_gate (
       .clk         (clk),
-      .enable      (expire | verdict_hit | empty_hit | beat_hit),
+      .enable      (expire | expire_acked | verdict_hit | empty_hit | beat_hit),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -217,28 +234,34 @@ module proc_ctrl (
         entry_rv    <= hdr_rv;
         entry_beat  <= hdr_beat;
         entry_ndi   <= hdr_ndi;
-        entry_acked <= acked_mid;
+        entry_acked <= 1'b0;
         entry_tag   <= entry_tag + {1'b0, last_beat};
       end else begin
-        entry_state <= state_mid;
-        entry_acked <= acked_mid;
+        entry_state <= other_ndi ? IDLE : state_mid;
+        entry_acked <= acked_mid & ~other_ndi;
       end
     end
 
-    // Receive timer. It also counts outside AWAIT_RETX, which is harmless
-    // because every way into AWAIT_RETX loads it.
+    // Receive timer. A dropped beat or verdict can also step it outside the
+    // counting states, which is harmless because every way into RECEIVING,
+    // AWAIT_RETX or the acknowledged IDLE loads it.
     logic timer_clk;
+    logic counting;
+    logic timer_load;
+
+    assign counting   = (entry_state == RECEIVING) | (entry_state == AWAIT_RETX) | entry_acked;
+    assign timer_load = beat_take[index] | verdict_take[index] | empty_take[index];
 
     clk_gate u_timer_gate (
       .clk         (clk),
-      .enable      ((entry_state == AWAIT_RETX) | verdict_hit | empty_hit),
+      .enable      (counting | verdict_hit | empty_hit | beat_hit),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (timer_clk)
     );
 
     always_ff @(posedge timer_clk) begin
-      if (retx_wait) begin
+      if (timer_load) begin
         entry_timer <= cfg_rx_timeout;
       end else begin
         entry_timer <= entry_timer - 16'd1;
@@ -251,14 +274,17 @@ module proc_ctrl (
         slot_valid[index] <= 1'b0;
         slot_rv[index]    <= 2'd0;
         slot_nack[index]  <= 1'b0;
+        slot_ndi[index]   <= 1'b0;
       end else if (beat_message[index]) begin
         slot_valid[index] <= 1'b1;
         slot_rv[index]    <= hdr_rv;
         slot_nack[index]  <= 1'b0;
+        slot_ndi[index]   <= entry_ndi;
       end else if (verdict_take[index] | empty_take[index]) begin
         slot_valid[index] <= 1'b1;
         slot_rv[index]    <= entry_rv;
         slot_nack[index]  <= ~pass;
+        slot_ndi[index]   <= entry_ndi;
       end else if (slot_sent[index]) begin
         slot_valid[index] <= 1'b0;
       end
@@ -266,6 +292,9 @@ module proc_ctrl (
 
     retx_below_rv3 : assert property (@(posedge clk) disable iff (reset)
       (entry_state != AWAIT_RETX) || (entry_rv != 2'd3));
+
+    acked_in_idle : assert property (@(posedge clk) disable iff (reset)
+      !entry_acked || (entry_state == IDLE));
 
     assign replay_tags[2*index +: 2] = entry_tag;
   end
@@ -290,6 +319,7 @@ module proc_ctrl (
       fbo_pid     <= 3'd0;
       fbo_rv      <= 2'd0;
       fbo_nack    <= 1'b0;
+      fbo_ndi     <= 1'b0;
       last_served <= 3'd7;
     end else begin
       fbo_valid <= slot_waiting;
@@ -297,6 +327,7 @@ module proc_ctrl (
         fbo_pid     <= selected_slot;
         fbo_rv      <= slot_rv[selected_slot];
         fbo_nack    <= slot_nack[selected_slot];
+        fbo_ndi     <= slot_ndi[selected_slot];
         last_served <= selected_slot;
       end
     end
@@ -340,5 +371,8 @@ module proc_ctrl (
 
   accept_no_drop : assert property (@(posedge clk) disable iff (reset)
     !beat_accept || !beat_drop);
+
+  release_is_drop : assert property (@(posedge clk) disable iff (reset)
+    !beat_release || beat_drop);
 
 endmodule

@@ -11,6 +11,7 @@ module replay_feed (
   input  logic [127:0] row_valid_map,
   input  logic [2:0]   hdr_pid,
   input  logic         beat_new,
+  input  logic         beat_release,
   input  logic         beat_complete,
   input  logic         combine_read,
   input  logic [15:0]  replay_tags,
@@ -211,6 +212,7 @@ module replay_feed (
   logic       grant_on_beat;
   logic       active_on_beat;
   logic       take_ready;
+  logic       beat_stop;
   logic       row_ready;
   logic       take;
   logic       take_empty;
@@ -228,12 +230,14 @@ module replay_feed (
   assign take_ready     = idle & (pending != 8'd0) & (~grant_any | credit);
   assign row_ready      = active & credit;
 
-  // beat_new and combine_read come late from the row-map stage, so they
-  // only gate the final terms. An RV0 beat 0 of the granted process removes
-  // its replay unsent, and one of the active process stops it.
-  assign take         = take_ready & ~(beat_new & grant_on_beat) & ~(grant_any & combine_read);
+  // beat_stop and combine_read come late from the row-map stage, so they
+  // only gate the final terms. An RV0 beat 0 or a release of the granted
+  // process removes its replay unsent, and one of the active process stops
+  // it.
+  assign beat_stop    = beat_new | beat_release;
+  assign take         = take_ready & ~(beat_stop & grant_on_beat) & ~(grant_any & combine_read);
   assign take_empty   = take & ~grant_any;
-  assign issue_active = row_ready & ~(beat_new & active_on_beat) & ~combine_read;
+  assign issue_active = row_ready & ~(beat_stop & active_on_beat) & ~combine_read;
   assign issue_row    = (take & grant_any) | issue_active;
   assign issue_abort  = aborting & credit;
   assign issue        = issue_row | issue_abort;
@@ -248,7 +252,7 @@ module replay_feed (
     if (reset) begin
       pending <= 8'd0;
     end else begin
-      pending <= (pending & ~(take ? grant : 8'd0) & ~(beat_new ? beat_process : 8'd0))
+      pending <= (pending & ~(take ? grant : 8'd0) & ~(beat_stop ? beat_process : 8'd0))
                | (beat_complete ? beat_process : 8'd0);
     end
   end
@@ -270,8 +274,8 @@ module replay_feed (
     end else if (idle) begin
       active <= take & grant_any & grant_more;
     end else if (active) begin
-      active   <= ~(beat_new & active_on_beat) & ~(issue_active & ~active_more);
-      aborting <= beat_new & active_on_beat;
+      active   <= ~(beat_stop & active_on_beat) & ~(issue_active & ~active_more);
+      aborting <= beat_stop & active_on_beat;
     end else begin
       aborting <= ~credit;
     end

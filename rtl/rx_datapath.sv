@@ -32,6 +32,7 @@ module rx_datapath (
   output logic         ev_rx_dropped,
   input  logic         beat_accept,
   input  logic         beat_new,
+  input  logic         beat_release,
   input  logic         beat_complete,
   input  logic [15:0]  replay_tags,
   output logic         replay_empty_valid,
@@ -185,6 +186,7 @@ module rx_datapath (
     .row_valid_map      (row_valid_map),
     .hdr_pid            (hdr_pid),
     .beat_new           (beat_new),
+    .beat_release       (beat_release),
     .beat_complete      (beat_complete),
     .combine_read       (combine_read),
     .replay_tags        (replay_tags),
@@ -216,6 +218,7 @@ module rx_datapath (
   // acceptance from process control
   assert property (@(posedge clk) disable iff (reset) !beat_accept || hdr_valid);
   assert property (@(posedge clk) disable iff (reset) !beat_new || (beat_accept && hdr_rv == 2'd0 && hdr_beat == 4'd0));
+  assert property (@(posedge clk) disable iff (reset) !beat_release || (hdr_valid && !beat_accept));
   assert property (@(posedge clk) disable iff (reset)
     !beat_complete || (beat_accept && hdr_beat == ((hdr_rv == 2'd0) ? 4'd9 : 4'd1)));
 

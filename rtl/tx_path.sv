@@ -30,10 +30,11 @@ module tx_path (
   output logic [2:0]  final_pid,
   output logic        final_sent_valid,
   output logic [2:0]  final_sent_pid,
-  output logic        retx_start_valid,
-  output logic [2:0]  retx_start_pid,
   output logic        retx_sent_valid,
   output logic [2:0]  retx_sent_pid,
+  output logic [1:0]  retx_sent_rv,
+  output logic        retx_sent_ndi,
+  input  logic        retx_sent_taken,
   input  logic [7:0]  idle,
   input  logic        idle_next,
   input  logic [7:0]  ndi,
@@ -208,9 +209,6 @@ module tx_path (
   assign retx_rv_now = retx_busy ? busy_rv : retx_rv[2*chosen_pid +: 2];
   assign retx_ndi    = retx_busy ? busy_ndi : ndi[chosen_pid];
 
-  assign retx_start_valid = retx_start;
-  assign retx_start_pid   = chosen_pid;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       retx_busy   <= 1'b0;
@@ -359,10 +357,18 @@ module tx_path (
   assign final_sent_pid   = middle_pid;
   assign retx_sent_valid  = middle_valid & middle_retx & middle_beat[0];
   assign retx_sent_pid    = middle_pid;
+  assign retx_sent_rv     = middle_rv;
+  assign retx_sent_ndi    = middle_ndi;
 
   // --------------------------------------------------------------------------
   // Modulator output register
   // --------------------------------------------------------------------------
+
+  // The table withholds a second retransmission beat whose RV is no longer
+  // queued, and it is dropped here without a tx_* beat.
+  logic withheld;
+
+  assign withheld = retx_sent_valid & ~retx_sent_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -372,7 +378,7 @@ module tx_path (
       tx_beat  <= 4'd0;
       tx_ndi   <= 1'b0;
     end else begin
-      tx_valid <= middle_valid;
+      tx_valid <= middle_valid & ~withheld;
       tx_pid   <= middle_pid;
       tx_rv    <= middle_rv;
       tx_beat  <= middle_beat;

@@ -13,6 +13,7 @@ module tx_table (
   input  logic [2:0]  fbi_pid,
   input  logic [1:0]  fbi_rv,
   input  logic        fbi_nack,
+  input  logic        fbi_ndi,
 
   input  logic        assign_valid,
   input  logic [2:0]  assign_pid,
@@ -24,10 +25,11 @@ module tx_table (
   input  logic [2:0]  final_pid,
   input  logic        final_sent_valid,
   input  logic [2:0]  final_sent_pid,
-  input  logic        retx_start_valid,
-  input  logic [2:0]  retx_start_pid,
   input  logic        retx_sent_valid,
   input  logic [2:0]  retx_sent_pid,
+  input  logic [1:0]  retx_sent_rv,
+  input  logic        retx_sent_ndi,
+  output logic        retx_sent_taken,
 
   output logic [7:0]  idle,
   output logic        idle_next,
@@ -51,6 +53,7 @@ module tx_table (
   logic [2:0] feedback_pid;
   logic [1:0] feedback_rv;
   logic       feedback_nack;
+  logic       feedback_ndi;
   logic       ready_delayed;
   logic       feedback_in;
 
@@ -68,6 +71,7 @@ module tx_table (
     feedback_pid  <= fbi_pid;
     feedback_rv   <= fbi_rv;
     feedback_nack <= fbi_nack;
+    feedback_ndi  <= fbi_ndi;
   end
 
   assign feedback_in = feedback_valid & ready_delayed;
@@ -81,6 +85,7 @@ module tx_table (
   logic [7:0] idle_after;
   logic [7:0] dropped;
   logic [7:0] feedback_drop;
+  logic [7:0] retx_completed;
 
   for (genvar index = 0; index < 8; index++) begin : g_process
     logic [1:0]  entry_state;
@@ -89,7 +94,6 @@ module tx_table (
     logic [2:0]  entry_parity;
     logic        entry_ndi;
     logic        entry_final;
-    logic        entry_retx;
     logic [15:0] entry_timer;
 
     // encoder beat
@@ -137,26 +141,30 @@ module tx_table (
 
     // feedback
     logic feedback_hit;
+    logic feedback_current;
     logic ack_taken;
     logic nack_taken;
     logic nack_queue;
     logic nack_drop;
 
-    assign feedback_hit = feedback_in & (feedback_pid == index);
-    assign ack_taken    = feedback_hit & ~feedback_nack & active_expiry & (feedback_rv <= rv_expiry);
-    assign nack_taken   = feedback_hit & feedback_nack & active_expiry & ~queued_expiry
-                          & (feedback_rv == rv_expiry);
-    assign nack_queue   = nack_taken & (rv_expiry != 2'd3);
-    assign nack_drop    = nack_taken & (rv_expiry == 2'd3);
+    assign feedback_hit     = feedback_in & (feedback_pid == index);
+    assign feedback_current = feedback_hit & (feedback_ndi == entry_ndi) & active_expiry;
+    assign ack_taken        = feedback_current & ~feedback_nack & (feedback_rv <= rv_expiry);
+    assign nack_taken       = feedback_current & feedback_nack & ~queued_expiry
+                              & (feedback_rv == rv_expiry);
+    assign nack_queue       = nack_taken & (rv_expiry != 2'd3);
+    assign nack_drop        = nack_taken & (rv_expiry == 2'd3);
 
     assign feedback_drop[index] = feedback_hit & ~ack_taken & ~nack_taken;
 
     // Expiry and NACK never both queue in one cycle, because an expiry
     // leaves the process queued or idle.
-    logic queue;
-    logic release_entry;
+    logic       queue;
+    logic       release_entry;
+    logic [1:0] rv_queued;
 
     assign queue          = expire_queue | nack_queue;
+    assign rv_queued      = entry_rv + {1'b0, queue};
     assign dropped[index] = expire_drop | nack_drop;
     assign release_entry  = ack_taken | dropped[index];
 
@@ -167,19 +175,21 @@ module tx_table (
     assign queued_feedback = ~release_entry & (queued_expiry | nack_queue);
 
     // Beats entering tx_*. The second beat of a retransmission can follow
-    // a release and a new codeword on the process, so it counts only while
-    // the retransmission it belongs to is still the current one.
+    // a release or a new codeword on the process, so it is sent, and
+    // completes the retransmission, only while that RV of that codeword is
+    // still queued.
     logic final_sent_hit;
-    logic retx_start_hit;
     logic retx_sent_hit;
     logic activate;
     logic retx_done;
 
     assign final_sent_hit = final_sent_valid & (final_sent_pid == index);
-    assign retx_start_hit = retx_start_valid & (retx_start_pid == index);
     assign retx_sent_hit  = retx_sent_valid & (retx_sent_pid == index);
     assign activate       = final_sent_hit & (state_feedback == SENDING) & entry_final & ~restart;
-    assign retx_done      = retx_sent_hit & (state_feedback == ACTIVE) & queued_feedback & entry_retx;
+    assign retx_done      = retx_sent_hit & (state_feedback == ACTIVE) & queued_feedback
+                            & (retx_sent_rv == rv_queued) & (retx_sent_ndi == entry_ndi);
+
+    assign retx_completed[index] = retx_done;
 
     assign idle_after[index] = (state_feedback == IDLE);
 
@@ -189,7 +199,7 @@ module tx_table (
     clk_gate u_entry_gate (
       .clk         (clk),
       .enable      (restart | parity_hit | final_hit | expire | feedback_hit
-                    | final_sent_hit | retx_start_hit | retx_sent_hit),
+                    | final_sent_hit | retx_sent_hit),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -203,15 +213,13 @@ module tx_table (
         entry_parity <= 3'd0;
         entry_ndi    <= 1'b0;
         entry_final  <= 1'b0;
-        entry_retx   <= 1'b0;
       end else begin
         entry_state  <= activate ? ACTIVE : state_feedback;
-        entry_rv     <= assign_hit ? 2'd0 : entry_rv + {1'b0, queue};
+        entry_rv     <= assign_hit ? 2'd0 : rv_queued;
         entry_queued <= queued_feedback & ~retx_done;
         entry_parity <= assign_hit ? 3'd0 : entry_parity + {2'd0, parity_hit};
         entry_ndi    <= entry_ndi ^ assign_hit;
         entry_final  <= ~restart & (entry_final | final_hit);
-        entry_retx   <= ~restart & ~retx_done & (entry_retx | retx_start_hit);
       end
     end
 
@@ -249,13 +257,15 @@ module tx_table (
       !entry_queued || (entry_rv != 2'd0));
 
     retx_sent_queued : assert property (@(posedge clk) disable iff (reset)
-      !(retx_sent_hit && entry_retx && (entry_state == ACTIVE)) || entry_queued);
+      !(retx_sent_hit && (entry_state == ACTIVE) && (retx_sent_rv == entry_rv)
+        && (retx_sent_ndi == entry_ndi)) || entry_queued);
 
     parity_bound : assert property (@(posedge clk) disable iff (reset)
       entry_parity <= 3'd6);
   end
 
-  assign idle_next = (idle_after != 8'd0);
+  assign idle_next       = (idle_after != 8'd0);
+  assign retx_sent_taken = (retx_completed != 8'd0);
 
   // --------------------------------------------------------------------------
   // Events

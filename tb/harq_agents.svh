@@ -101,11 +101,14 @@
   bit           direct_guard  [DIRECT_DEPTH];
   logic [255:0] direct_llr    [DIRECT_DEPTH];
 
-  function automatic bit ingress_allowed(int pid, bit fresh);
+  // A beat of another codeword stops a replay as a new one does.
+  function automatic bit ingress_allowed(int pid, bit fresh, bit ndi);
+    if (ndi != rx_ndi_taken[pid]) fresh = 1;
     if (rx_last_verdict[pid] >= cycle - GUARD_BEAT_VERDICT) return 0;
-    if (rx_state[pid] == RX_AWAIT_RETX && rx_expiry[pid] != NONE &&
-        cycle + 1 >= rx_expiry[pid] - rx_expiry_margin[pid] &&
+    if (rx_expiry[pid] != NONE && cycle + 1 >= rx_expiry[pid] - rx_expiry_margin[pid] &&
         cycle + 1 <= rx_expiry[pid] + rx_expiry_margin[pid]) return 0;
+    if (rx_ack_expiry[pid] != NONE && cycle + 1 >= rx_ack_expiry[pid] - GUARD_TIMER &&
+        cycle + 1 <= rx_ack_expiry[pid] + GUARD_TIMER) return 0;
     if (replay_unseen(pid)) return 0;
     if (fresh && replay_pending(pid)) return 0;
     return 1;
@@ -131,9 +134,9 @@
   endfunction
 
   // our own feedback, as the far end sees it
-  function automatic void far_transmitter_feedback(int pid, int rv, bit nack);
+  function automatic void far_transmitter_feedback(int pid, int rv, bit nack, bit ndi);
     if (!far_on || pid >= far_processes) return;
-    if (far_state[pid] != FAR_WAITING || rv != far_rv[pid]) return;
+    if (far_state[pid] != FAR_WAITING || rv != far_rv[pid] || ndi != far_ndi[pid]) return;
     if (random_percent(far_ignore_percent)) return;
     if (nack) begin
       far_next(pid);
@@ -170,7 +173,8 @@
       slot = direct_head % DIRECT_DEPTH;
       if (direct_forced[slot] ||
           (core_rst_n && !inputs_ignored && cycle + 1 >= rx_next_slot &&
-           (!direct_guard[slot] || ingress_allowed(direct_pid[slot], direct_rv[slot] == 0 && direct_beat[slot] == 0)))) begin
+           (!direct_guard[slot] || ingress_allowed(direct_pid[slot], direct_rv[slot] == 0 && direct_beat[slot] == 0,
+                                                   direct_ndi[slot])))) begin
         drive_beat(direct_pid[slot], direct_rv[slot], direct_beat[slot], direct_ndi[slot], direct_erased[slot],
                    direct_weight[slot], direct_llr[slot]);
         direct_head++;
@@ -202,7 +206,7 @@
     count = 0;
     for (int p = 0; p < far_processes; p++) begin
       if (far_state[p] == FAR_SENDING && far_start[p] <= cycle + 1 &&
-          ingress_allowed(p, far_rv[p] == 0 && far_beat[p] == 0)) begin
+          ingress_allowed(p, far_rv[p] == 0 && far_beat[p] == 0, far_ndi[p])) begin
         candidates[count] = p;
         count++;
       end
@@ -320,6 +324,7 @@
   bit far_rx_pending [PROCESSES];
   int far_rx_rv      [PROCESSES];
   bit far_rx_nack    [PROCESSES];
+  bit far_rx_ndi     [PROCESSES];
   int far_rx_due     [PROCESSES];
 
   int fbi_head = 0;
@@ -327,6 +332,7 @@
   int fbi_direct_pid    [FBI_DEPTH];
   int fbi_direct_rv     [FBI_DEPTH];
   bit fbi_direct_nack   [FBI_DEPTH];
+  int fbi_direct_ndi    [FBI_DEPTH];
   bit fbi_direct_forced [FBI_DEPTH];
 
   function automatic bit feedback_allowed(int q);
@@ -344,7 +350,7 @@
   endfunction
 
   // a whole transmission of transmit process q was seen on tx_*
-  function automatic void far_receiver_done(int q, int rv);
+  function automatic void far_receiver_done(int q, int rv, bit ndi);
     int  plan;
     bit  nack;
     plan = take_receiver_plan(q);
@@ -358,6 +364,7 @@
     far_rx_pending[q] = 1;
     far_rx_rv[q]      = rv;
     far_rx_nack[q]    = nack;
+    far_rx_ndi[q]     = ndi;
     far_rx_due[q]     = cycle + random_range(far_rx_delay_min, far_rx_delay_max);
   endfunction
 
@@ -372,6 +379,7 @@
         fbi_pid   <= fbi_direct_pid[slot][2:0];
         fbi_rv    <= fbi_direct_rv[slot][1:0];
         fbi_nack  <= fbi_direct_nack[slot];
+        fbi_ndi   <= (fbi_direct_ndi[slot] == NONE) ? tx_ndi_model[fbi_direct_pid[slot]] : fbi_direct_ndi[slot][0];
         fbi_head++;
       end
       return;
@@ -388,6 +396,7 @@
     fbi_pid   <= best[2:0];
     fbi_rv    <= far_rx_rv[best][1:0];
     fbi_nack  <= far_rx_nack[best];
+    fbi_ndi   <= far_rx_ndi[best];
     far_rx_pending[best] = 0;
   endtask
 
@@ -439,6 +448,10 @@
 
     if (encoder_plan_head != encoder_plan_tail) begin
       beat = encoder_plan[encoder_plan_head % ENCODER_PLAN_DEPTH];
+      if (beat == NONE) begin
+        encoder_plan_head++;
+        return;
+      end
       encoder_from_plan = 1;
     end else if (encoder_on && cycle + 1 >= encoder_pause_until && !(encoder_next == 0 && encoder_codewords == 0) &&
                  !random_percent(encoder_gap_percent)) begin

@@ -201,6 +201,43 @@
     check_interrupts(what);
   endtask
 
+  // Back-to-back reads from the first cycle after an APB reset. Before the loop can end, the
+  // released domain must see the request rise and fall through its two stages, so its first
+  // two answered reads of STATUS are before CORE_READY. The counter copies read once
+  // CORE_READY is 1 must come from that loop, so they match without a retry.
+  int readout_answers = NONE;
+
+  task automatic apb_reset_readout(string what, bit counters);
+    logic [31:0] data;
+    bit          error;
+    int          answered;
+    realtime     start;
+    answered = 0;
+    start    = $realtime;
+    forever begin
+      apb_access(1'b0, REG_STATUS, 32'h0, data, error);
+      if (!error) begin
+        answered++;
+        if (data[0]) break;
+      end
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("%s: STATUS.CORE_READY still 0 after 20 us", what));
+        return;
+      end
+    end
+    readout_answers = answered;
+    if (answered <= 2) fail($sformatf("%s: CORE_READY reads 1 in answered access %0d after an APB reset", what, answered));
+    if (!counters) return;
+    for (int i = 0; i < 6; i++) begin
+      apb_access(1'b0, REG_COUNTERS + 12'(4 * i), 32'h0, data, error);
+      if (error) begin
+        fail($sformatf("%s: read of %s right after CORE_READY ended with pslverr", what, counter_name(i)));
+      end else if (data < count_value[i] || data > count_value[i] + count_slack[i]) begin
+        fail($sformatf("%s: %s reads %0d right after CORE_READY, expected %0d", what, counter_name(i), data, count_value[i]));
+      end
+    end
+  endtask
+
   // reads in the background for bus activity, with the core ready
   task automatic apb_background_reads();
     logic [31:0] data;

@@ -36,11 +36,13 @@ module harq_engine_tb;
   logic [2:0]   fbi_pid     = '0;
   logic [1:0]   fbi_rv      = '0;
   logic         fbi_nack    = 1'b0;
+  logic         fbi_ndi     = 1'b0;
 
   logic         fbo_valid;
   logic [2:0]   fbo_pid;
   logic [1:0]   fbo_rv;
   logic         fbo_nack;
+  logic         fbo_ndi;
 
   logic         dec_valid;
   logic         dec_ready   = 1'b0;
@@ -101,10 +103,12 @@ module harq_engine_tb;
     .fbi_pid     (fbi_pid),
     .fbi_rv      (fbi_rv),
     .fbi_nack    (fbi_nack),
+    .fbi_ndi     (fbi_ndi),
     .fbo_valid   (fbo_valid),
     .fbo_pid     (fbo_pid),
     .fbo_rv      (fbo_rv),
     .fbo_nack    (fbo_nack),
+    .fbo_ndi     (fbo_ndi),
     .dec_valid   (dec_valid),
     .dec_ready   (dec_ready),
     .dec_data    (dec_data),
@@ -207,7 +211,7 @@ module harq_engine_tb;
     // inputs of this cycle
     if (armed && reset_edges == 0) begin
       if (!inputs_ignored) begin
-        if (fbi_valid) model_feedback_in(fbi_pid, fbi_rv, fbi_nack);
+        if (fbi_valid) model_feedback_in(fbi_pid, fbi_rv, fbi_nack, fbi_ndi);
         if (vrd_valid) model_verdict(vrd_pid, vrd_tag, vrd_pass);
         if (rx_valid) model_ingress(rx_pid, rx_rv, rx_beat, rx_ndi, rx_erased, rx_weight, rx_llr);
       end
@@ -241,8 +245,8 @@ module harq_engine_tb;
     if (dec_valid) line = {line, $sformatf(" dec%s p%0d row%0d tag%0d%s%s", dec_ready ? "" : "(held)", dec_pid, dec_row, dec_tag,
                                            dec_last ? " last" : "", dec_abort ? " abort" : "")};
     if (vrd_valid) line = {line, $sformatf(" vrd p%0d tag%0d %s", vrd_pid, vrd_tag, vrd_pass ? "pass" : "fail")};
-    if (fbo_valid) line = {line, $sformatf(" fbo p%0d rv%0d %s", fbo_pid, fbo_rv, fbo_nack ? "NACK" : "ACK")};
-    if (fbi_valid) line = {line, $sformatf(" fbi p%0d rv%0d %s", fbi_pid, fbi_rv, fbi_nack ? "NACK" : "ACK")};
+    if (fbo_valid) line = {line, $sformatf(" fbo p%0d rv%0d %s ndi%0d", fbo_pid, fbo_rv, fbo_nack ? "NACK" : "ACK", fbo_ndi)};
+    if (fbi_valid) line = {line, $sformatf(" fbi p%0d rv%0d %s ndi%0d", fbi_pid, fbi_rv, fbi_nack ? "NACK" : "ACK", fbi_ndi)};
     if (enc_valid) line = {line, $sformatf(" enc%s b%0d", enc_ready ? "" : "(wait)", enc_beat)};
     else if (!enc_ready) line = {line, " enc_ready=0"};
     if (tx_valid) line = {line, $sformatf(" tx p%0d rv%0d b%0d ndi%0d", tx_pid, tx_rv, tx_beat, tx_ndi)};
@@ -295,8 +299,8 @@ module harq_engine_tb;
 
     $display("activity: %0d rx beats, %0d replays (%0d rows, %0d aborted), %0d verdicts, %0d fbo messages",
              seen_beats, seen_replays, seen_rows, seen_aborts, seen_verdicts, seen_feedback);
-    $display("activity: %0d codewords, %0d tx beats, %0d retransmissions, %0d fbi messages",
-             seen_codewords, seen_tx_beats, seen_retx, seen_fbi);
+    $display("activity: %0d codewords, %0d tx beats, %0d retransmissions (%0d timed expiries), %0d fbi messages",
+             seen_codewords, seen_tx_beats, seen_retx, timer_compared, seen_fbi);
     $display("counters: %0d %0d %0d %0d %0d %0d", count_value[0], count_value[1], count_value[2], count_value[3],
              count_value[4], count_value[5]);
     $display("test %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);

@@ -37,6 +37,10 @@
   localparam int IDLE_SETTLE        = 16;
   localparam int RETX_SETTLE        = 16;
 
+  // A retransmission picked just before its process is released still reaches tx_*, up to
+  // the four cycles of the encoder path later.
+  localparam int RELEASE_LATENCY    = 4;
+
   // ==========================================================================
   // Errors
   // ==========================================================================
@@ -93,6 +97,7 @@
   int           rx_tag_base      [PROCESSES];
   int           rx_expiry        [PROCESSES];
   int           rx_expiry_margin [PROCESSES];
+  int           rx_ack_expiry    [PROCESSES];
   logic [15:0]  rx_map           [PROCESSES];
   logic [383:0] soft_row         [PROCESSES][16];
   int           rx_last_beat     [PROCESSES];
@@ -130,6 +135,7 @@
   int           expect_pid       [FEEDBACK_SLOTS];
   int           expect_rv        [FEEDBACK_SLOTS];
   bit           expect_nack      [FEEDBACK_SLOTS];
+  bit           expect_ndi       [FEEDBACK_SLOTS];
   int           expect_kind      [FEEDBACK_SLOTS];
   int           expect_created   [FEEDBACK_SLOTS];
   int           expect_deadline  [FEEDBACK_SLOTS];
@@ -153,6 +159,19 @@
   int           tx_codeword      [PROCESSES];
   logic [63:0]  tx_parity        [PROCESSES][6];
   int           tx_parity_at     [PROCESSES][6];
+  int           tx_release_cycle [PROCESSES];
+  int           tx_release_rv    [PROCESSES];
+  int           tx_release_serial[PROCESSES];
+  bit           tx_release_ndi   [PROCESSES];
+
+  // transmit timer loads, for the delay to the retransmission that an expiry queues
+  int           tx_load_cycle    [PROCESSES];
+  int           tx_load_timeout  [PROCESSES];
+  bit           tx_by_timer      [PROCESSES];
+  int           timer_reference  = NONE;
+  int           timer_compared   = 0;
+  int           tx_last_beat     = -100;
+  bit           tx_slot_before   = 0;
 
   // encoder stream
   int           encoder_expected   = 0;
@@ -178,12 +197,16 @@
   int           retx_first_cycle = 0;
   logic [63:0]  retx_second      = '0;
   bit           retx_ndi         = 0;
+  int           retx_serial      = NONE;
+  bit           retx_withheld    = 0;
+  int           retx_stop_cycle  = 0;
 
   // observations for directed tests
   int           replay_done_count  [PROCESSES];
   logic [15:0]  replay_done_rows   [PROCESSES];
   int           replay_done_tag    [PROCESSES];
   bit           replay_done_abort  [PROCESSES];
+  int           replay_done_cycle  [PROCESSES];
   int           replay_seen_count  [PROCESSES];
   int           feedback_count     [PROCESSES];
   int           feedback_rv_seen   [PROCESSES];
@@ -191,6 +214,9 @@
   int           feedback_cycle     [PROCESSES];
   int           retx_count         [PROCESSES];
   int           retx_last_cycle    [PROCESSES];
+  int           retx_start_cycle   [PROCESSES];
+  logic [383:0] replay_row_data    [PROCESSES][16];
+  int           replay_row_cycle   [PROCESSES][16];
   int           assigned_last      = NONE;
   int           assigned_count     = 0;
 
@@ -326,6 +352,7 @@
       rx_tag_base[p]      = 0;
       rx_expiry[p]        = NONE;
       rx_expiry_margin[p] = 0;
+      rx_ack_expiry[p]    = NONE;
       rx_map[p]           = '0;
       rx_last_beat[p]     = -100;
       rx_last_verdict[p]  = -100;
@@ -342,6 +369,9 @@
       tx_active_cycle[p]  = -100;
       tx_idle_since[p]    = cycle;
       tx_codeword[p]      = NONE;
+      tx_release_cycle[p] = NONE;
+      tx_load_cycle[p]    = NONE;
+      tx_by_timer[p]      = 0;
     end
     for (int i = 0; i < REPLAY_SLOTS; i++) replay_used[i] = 0;
     for (int i = 0; i < FEEDBACK_SLOTS; i++) expect_used[i] = 0;
@@ -386,6 +416,7 @@
     expect_pid[free]      = pid;
     expect_rv[free]       = rv;
     expect_nack[free]     = nack;
+    expect_ndi[free]      = rx_ndi_taken[pid];
     expect_kind[free]     = kind;
     expect_created[free]  = cycle;
     expect_deadline[free] = cycle + ((kind == FEEDBACK_EMPTY) ? 4000 : 24);
@@ -460,17 +491,29 @@
     take = 0;
     if (rv == 0 && beat == 0) begin
       abort_replays(pid);
-      rx_map[pid]       = '0;
-      rx_ndi_taken[pid] = ndi;
-      take              = 1;
+      rx_map[pid]        = '0;
+      rx_ndi_taken[pid]  = ndi;
+      rx_acked[pid]      = 0;
+      rx_ack_expiry[pid] = NONE;
+      take               = 1;
     end else if (rx_state[pid] == RX_IDLE) begin
       if (rx_acked[pid] && ndi == rx_ndi_taken[pid] && rv != 0) begin
         if (beat == 1) feedback_expect(pid, rv, 1'b0, FEEDBACK_REPEAT, NONE);
       end else begin
+        if (ndi != rx_ndi_taken[pid]) rx_acked[pid] = 0;
         count_add(COUNT_RX_UNEXPECTED);
       end
       return;
-    end else if (ndi == rx_ndi_taken[pid]) begin
+    end else if (ndi != rx_ndi_taken[pid]) begin
+      // a beat of another codeword gives up the open one
+      abort_replays(pid);
+      rx_state[pid]  = RX_IDLE;
+      rx_acked[pid]  = 0;
+      rx_expiry[pid] = NONE;
+      count_add(COUNT_RX_UNEXPECTED);
+      count_add(COUNT_RX_RELEASED);
+      return;
+    end else begin
       take = (rv > rx_rv_last[pid]) ||
              (rx_state[pid] == RX_RECEIVING && rv == rx_rv_last[pid] && beat > rx_beat_last[pid]);
     end
@@ -479,8 +522,9 @@
       return;
     end
 
-    rx_state[pid]     = RX_RECEIVING;
-    rx_expiry[pid]    = NONE;
+    rx_state[pid]         = RX_RECEIVING;
+    rx_expiry[pid]        = cycle + 1 + shadow_rx_timeout;
+    rx_expiry_margin[pid] = GUARD_TIMER;
     rx_rv_last[pid]   = rv;
     rx_beat_last[pid] = beat;
     row = mother_row(rv, beat);
@@ -502,8 +546,9 @@
     end
     if (pass) begin
       feedback_expect(pid, rx_rv_last[pid], 1'b0, FEEDBACK_VERDICT, NONE);
-      rx_state[pid] = RX_IDLE;
-      rx_acked[pid] = 1;
+      rx_state[pid]      = RX_IDLE;
+      rx_acked[pid]      = 1;
+      rx_ack_expiry[pid] = cycle + 1 + shadow_rx_timeout;
     end else if (rx_rv_last[pid] < 3) begin
       feedback_expect(pid, rx_rv_last[pid], 1'b1, FEEDBACK_VERDICT, NONE);
       rx_state[pid]         = RX_AWAIT_RETX;
@@ -541,27 +586,39 @@
   // Transmit side
   // ==========================================================================
   function automatic void transmit_release(int q);
+    if (retx_pid == q && !retx_withheld) begin
+      retx_withheld   = 1;
+      retx_stop_cycle = cycle;
+    end
+    tx_release_cycle[q] = NONE;
+    if (tx_state[q] == TX_ACTIVE && tx_queued[q] && tx_parity_count[q] >= 2 * tx_rv_last[q]) begin
+      tx_release_cycle[q]  = cycle;
+      tx_release_rv[q]     = tx_rv_last[q];
+      tx_release_serial[q] = tx_codeword[q];
+      tx_release_ndi[q]    = tx_ndi_model[q];
+    end
     tx_state[q]      = TX_IDLE;
     tx_queued[q]     = 0;
     tx_expiry[q]     = NONE;
     tx_idle_since[q] = cycle;
   endfunction
 
-  function automatic void transmit_nack_last(int q);
+  function automatic void transmit_nack_last(int q, bit by_timer);
     if (tx_rv_last[q] < 3) begin
       tx_rv_last[q]   = tx_rv_last[q] + 1;
       tx_queued[q]    = 1;
       tx_queued_at[q] = cycle;
       tx_expiry[q]    = NONE;
+      tx_by_timer[q]  = by_timer;
     end else begin
       transmit_release(q);
       count_add(COUNT_TX_DROPPED);
     end
   endfunction
 
-  function automatic void model_feedback_in(int q, int rv, bit nack);
+  function automatic void model_feedback_in(int q, int rv, bit nack, bit ndi);
     seen_fbi++;
-    if (tx_state[q] != TX_ACTIVE) begin
+    if (tx_state[q] != TX_ACTIVE || ndi != tx_ndi_model[q]) begin
       count_add(COUNT_FB_UNEXPECTED);
     end else if (!nack) begin
       if (rv <= tx_rv_last[q]) transmit_release(q);
@@ -569,7 +626,7 @@
     end else if (!tx_queued[q] && rv == tx_rv_last[q]) begin
       tx_guard_from[q]  = NONE;
       tx_guard_until[q] = NONE;
-      transmit_nack_last(q);
+      transmit_nack_last(q, 1'b0);
     end else begin
       count_add(COUNT_FB_UNEXPECTED);
     end
@@ -703,19 +760,20 @@
   // ==========================================================================
   function automatic void model_timers();
     for (int p = 0; p < PROCESSES; p++) begin
-      if (rx_state[p] == RX_AWAIT_RETX && rx_expiry[p] != NONE && cycle >= rx_expiry[p]) begin
-        rx_state[p]  = RX_IDLE;
-        rx_acked[p]  = 0;
-        rx_expiry[p] = NONE;
+      // The expiry cycles stay set, so the far end keeps clear of them on both sides.
+      if ((rx_state[p] == RX_AWAIT_RETX || rx_state[p] == RX_RECEIVING) && rx_expiry[p] != NONE && cycle >= rx_expiry[p]) begin
+        rx_state[p] = RX_IDLE;
+        rx_acked[p] = 0;
         count_add(COUNT_RX_RELEASED);
       end
+      if (rx_state[p] == RX_IDLE && rx_acked[p] && cycle >= rx_ack_expiry[p]) rx_acked[p] = 0;
     end
     for (int q = 0; q < PROCESSES; q++) begin
       // The model acts a few cycles early and the far end keeps away from the expiry.
       if (tx_state[q] == TX_ACTIVE && !tx_queued[q] && tx_expiry[q] != NONE && cycle >= tx_expiry[q] - 4) begin
         tx_guard_from[q]  = tx_expiry[q] - GUARD_TIMER;
         tx_guard_until[q] = tx_expiry[q] + GUARD_TIMER;
-        transmit_nack_last(q);
+        transmit_nack_last(q, 1'b1);
       end
     end
     for (int i = 0; i < FEEDBACK_SLOTS; i++) begin
@@ -766,6 +824,7 @@
     replay_done_rows[pid]  = dec_sent;
     replay_done_tag[pid]   = dec_tag;
     replay_done_abort[pid] = aborted;
+    replay_done_cycle[pid] = cycle;
     replay_used[dec_slot]  = 0;
     dec_slot = NONE;
   endfunction
@@ -835,6 +894,8 @@
       fail($sformatf("replay of process %0d row %0d lane %0d is %0d, expected %0d", dec_pid, dec_row, lane,
                      $signed(dec_data[6*lane +: 6]), $signed(replay_rows[slot][dec_row][6*lane +: 6])));
     end
+    replay_row_data[dec_pid][dec_row]  = dec_data;
+    replay_row_cycle[dec_pid][dec_row] = cycle;
     dec_previous_row  = dec_row;
     dec_sent[dec_row] = 1'b1;
     dec_rows++;
@@ -876,12 +937,14 @@
     if (!fbo_valid) return;
     best = NONE;
     for (int i = 0; i < FEEDBACK_SLOTS; i++) begin
-      if (expect_used[i] && expect_pid[i] == fbo_pid && expect_rv[i] == fbo_rv && expect_nack[i] == fbo_nack) begin
+      if (expect_used[i] && expect_pid[i] == fbo_pid && expect_rv[i] == fbo_rv && expect_nack[i] == fbo_nack &&
+          expect_ndi[i] == fbo_ndi) begin
         if (best == NONE || (expect_optional[best] && !expect_optional[i])) best = i;
       end
     end
     if (best == NONE) begin
-      fail($sformatf("unexpected feedback on fbo_*: process %0d RV%0d %s", fbo_pid, fbo_rv, fbo_nack ? "NACK" : "ACK"));
+      fail($sformatf("unexpected feedback on fbo_*: process %0d RV%0d %s fbo_ndi %0d", fbo_pid, fbo_rv,
+                     fbo_nack ? "NACK" : "ACK", fbo_ndi));
     end else begin
       if (expect_kind[best] == FEEDBACK_VERDICT && last_fbo_cycle < expect_created[best]) begin
         if (cycle - expect_created[best] > ack_latency_max) ack_latency_max = cycle - expect_created[best];
@@ -899,7 +962,7 @@
     feedback_nack_seen[fbo_pid] = fbo_nack;
     feedback_cycle[fbo_pid]     = cycle;
     last_fbo_cycle = cycle;
-    far_transmitter_feedback(fbo_pid, fbo_rv, fbo_nack);
+    far_transmitter_feedback(fbo_pid, fbo_rv, fbo_nack, fbo_ndi);
   endfunction
 
   // ==========================================================================
@@ -920,11 +983,48 @@
     return oldest;
   endfunction
 
+  // Both kinds of load happen at a beat on tx_*, so every uncontended expiry takes equally
+  // long. A beat in the slot before, or parity written after the load, means contention.
+  function automatic void check_timer_delay(int q);
+    int delay;
+    if (!tx_by_timer[q] || tx_load_cycle[q] == NONE || tx_slot_before) return;
+    if (tx_parity_at[q][2 * tx_rv_last[q] - 1] >= tx_load_cycle[q]) return;
+    delay = cycle - tx_load_cycle[q] - tx_load_timeout[q];
+    timer_compared++;
+    if (timer_reference == NONE) begin
+      timer_reference = delay;
+      note($sformatf("transmit timer: retransmission TX_TIMEOUT + %0d cycles after the load", delay));
+    end else if (delay != timer_reference) begin
+      fail($sformatf("retransmission of process %0d RV%0d %0d cycles after its timer load of %0d, expected %0d",
+                     q, tx_rv_last[q], cycle - tx_load_cycle[q], tx_load_timeout[q], tx_load_timeout[q] + timer_reference));
+    end
+  endfunction
+
+  function automatic void load_timer(int q);
+    tx_expiry[q]       = cycle + shadow_tx_timeout;
+    tx_load_cycle[q]   = cycle;
+    tx_load_timeout[q] = shadow_tx_timeout;
+  endfunction
+
   function automatic void check_retransmission();
     int q;
     int rv;
+    bit current;
     q  = tx_pid;
     rv = tx_rv;
+
+    // A second beat is sent only while its RV is still queued. A release seen on the ports
+    // one cycle before the beat is too late to stop it.
+    if (retx_pid != NONE && retx_withheld) begin
+      if (q == retx_pid && rv == retx_rv && tx_beat == 1 && cycle - retx_stop_cycle > 1) begin
+        fail($sformatf("second beat of process %0d RV%0d sent %0d cycles after the process left that RV", q, rv,
+                       cycle - retx_stop_cycle));
+        retx_pid = NONE;
+        return;
+      end else if (!(q == retx_pid && rv == retx_rv && tx_beat == 1)) begin
+        retx_pid = NONE;
+      end
+    end
     if (retx_pid != NONE) begin
       if (q != retx_pid || rv != retx_rv || tx_beat != 1) begin
         fail($sformatf("tx beat process %0d RV%0d beat %0d while the second beat of process %0d RV%0d was due",
@@ -934,14 +1034,17 @@
       end else if (tx_ndi != retx_ndi && tx_ndi != tx_ndi_model[q]) begin
         fail($sformatf("retransmission process %0d RV%0d beat 1 has the wrong tx_ndi", q, rv));
       end
-      if (tx_state[retx_pid] == TX_ACTIVE && tx_queued[retx_pid] && tx_rv_last[retx_pid] == retx_rv) begin
+
+      // the second beat of a released codeword moves nothing of the next one
+      current = (tx_codeword[retx_pid] == retx_serial);
+      if (current && tx_state[retx_pid] == TX_ACTIVE && tx_queued[retx_pid] && tx_rv_last[retx_pid] == retx_rv) begin
         tx_queued[retx_pid] = 0;
-        tx_expiry[retx_pid] = cycle + shadow_tx_timeout;
+        load_timer(retx_pid);
       end
       retx_count[retx_pid]++;
       seen_retx++;
       retx_last_cycle[retx_pid] = cycle;
-      far_receiver_done(retx_pid, retx_rv);
+      if (current) far_receiver_done(retx_pid, retx_rv, retx_ndi);
       retx_pid = NONE;
       return;
     end
@@ -949,6 +1052,28 @@
       fail($sformatf("tx beat process %0d RV%0d beat %0d that no encoder beat or retransmission explains", q, rv, tx_beat));
       return;
     end
+
+    // picked before a release that reached the table first
+    if (tx_release_cycle[q] != NONE && cycle - tx_release_cycle[q] <= RELEASE_LATENCY && tx_release_rv[q] == rv &&
+        !(tx_state[q] == TX_ACTIVE && tx_queued[q])) begin
+      if (tx_data != tx_parity[q][2 * rv - 2]) begin
+        fail($sformatf("retransmission process %0d RV%0d beat 0 carries %h, expected %h", q, rv, tx_data, tx_parity[q][2 * rv - 2]));
+      end
+      if (tx_ndi != tx_release_ndi[q]) fail($sformatf("retransmission of released process %0d has tx_ndi %0d", q, tx_ndi));
+      note($sformatf("retransmission of process %0d RV%0d picked before its release", q, rv));
+      tx_release_cycle[q] = NONE;
+      retx_pid         = q;
+      retx_rv          = rv;
+      retx_first_cycle = cycle;
+      retx_second      = tx_parity[q][2 * rv - 1];
+      retx_ndi         = tx_release_ndi[q];
+      retx_serial      = tx_release_serial[q];
+      retx_withheld    = 1;
+      retx_stop_cycle  = tx_release_cycle[q];
+      retx_start_cycle[q] = cycle;
+      return;
+    end
+
     if (tx_state[q] != TX_ACTIVE || !tx_queued[q] || tx_rv_last[q] != rv) begin
       fail($sformatf("retransmission of process %0d RV%0d that was not queued", q, rv));
       return;
@@ -959,11 +1084,15 @@
       fail($sformatf("retransmission process %0d RV%0d beat 0 carries %h, expected %h", q, rv, tx_data, tx_parity[q][2 * rv - 2]));
     end
     if (tx_ndi != tx_ndi_model[q]) fail($sformatf("retransmission of process %0d has tx_ndi %0d", q, tx_ndi));
+    check_timer_delay(q);
     retx_pid         = q;
     retx_rv          = rv;
     retx_first_cycle = cycle;
     retx_second      = tx_parity[q][2 * rv - 1];
     retx_ndi         = tx_ndi_model[q];
+    retx_serial      = tx_codeword[q];
+    retx_withheld    = 0;
+    retx_start_cycle[q] = cycle;
   endfunction
 
   function automatic void check_modulator_port();
@@ -972,6 +1101,8 @@
     int q;
     int waiting;
     slot = cycle % 16;
+    tx_slot_before = (tx_last_beat == cycle - 1);
+    if (tx_valid) tx_last_beat = cycle;
     if (tx_valid && cycle >= tx_window_start && cycle < tx_window_end) tx_window_beats++;
     if (tx_valid) seen_tx_beats++;
     if (due_valid[slot] && due_cycle[slot] == cycle) begin
@@ -992,10 +1123,10 @@
       if (due_beat[slot] == 9) begin
         if (tx_codeword[q] == due_serial[slot] && tx_state[q] == TX_SENDING) begin
           tx_state[q]        = TX_ACTIVE;
-          tx_expiry[q]       = cycle + shadow_tx_timeout;
           tx_active_cycle[q] = cycle;
+          load_timer(q);
         end
-        far_receiver_done(q, 0);
+        far_receiver_done(q, 0, due_ndi[slot]);
       end
       return;
     end
@@ -1003,6 +1134,7 @@
       check_retransmission();
       return;
     end
+    if (retx_pid != NONE && retx_withheld && cycle - retx_stop_cycle > 1) retx_pid = NONE;
     waiting = retx_waiting_since();
     if (waiting != NONE && waiting <= cycle - RETX_SETTLE) begin
       fail("tx_* slot left empty while a retransmission waited");
@@ -1055,7 +1187,7 @@
       if (due_valid[i]) return 0;
     end
     for (int p = 0; p < PROCESSES; p++) begin
-      if (rx_state[p] == RX_AWAIT_RETX) return 0;
+      if (rx_state[p] == RX_AWAIT_RETX || rx_state[p] == RX_RECEIVING) return 0;
       if (tx_state[p] != TX_IDLE) return 0;
     end
     return (retx_pid == NONE) && (dec_slot == NONE) && !encoder_open;

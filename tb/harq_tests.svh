@@ -19,6 +19,7 @@
       replay_done_rows[p]   = '0;
       replay_done_tag[p]    = 0;
       replay_done_abort[p]  = 0;
+      replay_done_cycle[p]  = 0;
       replay_seen_count[p]  = 0;
       feedback_count[p]     = 0;
       feedback_rv_seen[p]   = 0;
@@ -28,6 +29,11 @@
       replay_mark[p]        = 0;
       retx_count[p]         = 0;
       retx_last_cycle[p]    = 0;
+      retx_start_cycle[p]   = 0;
+      for (int r = 0; r < 16; r++) begin
+        replay_row_data[p][r]  = '0;
+        replay_row_cycle[p][r] = 0;
+      end
       decoder_plan_head[p]  = 0;
       decoder_plan_tail[p]  = 0;
       receiver_plan_head[p] = 0;
@@ -41,6 +47,7 @@
       far_rx_pending[p]     = 0;
       far_rx_rv[p]          = 0;
       far_rx_nack[p]        = 0;
+      far_rx_ndi[p]         = 0;
       far_rx_due[p]         = 0;
       for (int k = 0; k < 6; k++) begin
         tx_parity[p][k]         = '0;
@@ -160,12 +167,14 @@
     receiver_plan_tail[q]++;
   endfunction
 
-  function automatic void push_feedback(int q, int rv, bit nack, bit forced);
+  // ndi NONE sends the NDI that the process has when the message goes out
+  function automatic void push_feedback(int q, int rv, bit nack, bit forced, int ndi = NONE);
     int slot;
     slot = fbi_tail % FBI_DEPTH;
     fbi_direct_pid[slot]    = q;
     fbi_direct_rv[slot]     = rv;
     fbi_direct_nack[slot]   = nack;
+    fbi_direct_ndi[slot]    = ndi;
     fbi_direct_forced[slot] = forced;
     fbi_tail++;
   endfunction
@@ -175,6 +184,12 @@
       encoder_plan[encoder_plan_tail % ENCODER_PLAN_DEPTH] = b;
       encoder_plan_tail++;
     end
+  endfunction
+
+  // one cycle without enc_valid inside the plan
+  function automatic void push_encoder_gap();
+    encoder_plan[encoder_plan_tail % ENCODER_PLAN_DEPTH] = NONE;
+    encoder_plan_tail++;
   endfunction
 
   task automatic wait_encoder_plan(string what);
@@ -555,7 +570,7 @@
     expect_replay(3, 16'h33FF, "RV2 after an erased RV1");
     expect_feedback(3, 2, 1'b0, "RV2 after an erased RV1");
 
-    // header check, a repeated beat, the wrong NDI, weights 0 and 15, a lower RV
+    // header check, a repeated beat, weights 0 and 15, a lower RV
     @(negedge core_clk);
     ndi = next_ndi(4);
     mark(4);
@@ -565,7 +580,6 @@
     push_beat(4, 0, 2, ndi, 1'b0, NONE, 1'b1, 1'b0);
     push_beat(4, 0, 2, ndi, 1'b0, NONE, 1'b1, 1'b0);
     push_beat(4, 0, 12, ndi, 1'b0, NONE, 1'b1, 1'b0);
-    push_beat(4, 0, 3, !ndi, 1'b0, NONE, 1'b1, 1'b0);
     push_beat(4, 2, 7, ndi, 1'b0, NONE, 1'b1, 1'b0);
     push_beat(4, 3, 2, ndi, 1'b1, NONE, 1'b1, 1'b0);
     for (int b = 3; b < 10; b++) push_beat(4, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
@@ -609,9 +623,221 @@
                       (p % 2 == 0) ? '{16'h02AA, 16'h0400, 16'h1000, 16'h8000} : '{16'h0155, 16'h0800, 16'h2000, 16'h4000});
     end
 
+    model_cases();
+
     drain("receive");
     check_counters("receive");
     print_latencies();
+  endtask
+
+  // ==========================================================================
+  // Cases from the Murphi models (tests/cases)
+  // ==========================================================================
+  // a directed beat whose 64 LLRs all hold one value
+  function automatic void push_flat_beat(int pid, int rv, int beat, bit ndi, bit erased, int weight, int llr);
+    push_beat(pid, rv, beat, ndi, erased, weight, 1'b1, 1'b0);
+    direct_llr[(direct_tail - 1) % DIRECT_DEPTH] = {64{4'(llr)}};
+  endfunction
+
+  function automatic void expect_flat_row(int pid, int row, int value, string what);
+    logic [383:0] wanted;
+    int           lane;
+    wanted = {64{6'(value)}};
+    lane   = first_difference(replay_row_data[pid][row], wanted);
+    if (lane != NONE) begin
+      fail($sformatf("%s: row %0d of process %0d lane %0d is %0d, expected %0d", what, row, pid, lane,
+                     $signed(replay_row_data[pid][row][6*lane +: 6]), value));
+    end
+  endfunction
+
+  // one clean codeword that passes, so the macro rows of the process hold data
+  task automatic clean_codeword(int pid, string what);
+    bit ndi;
+    ndi = next_ndi(pid);
+    plan_verdict(pid, PLAN_PASS);
+    send_transmission(pid, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(pid, 16'h03FF, what);
+    expect_feedback(pid, 0, 1'b0, what);
+  endtask
+
+  task automatic model_cases();
+    bit          ndi;
+    bit          ndi_three;
+    int          tag;
+    int          start;
+    int          answers;
+    logic [15:0] rows;
+
+    // model_ack_alias: a beat of another codeword ends the acknowledged state
+    clean_codeword(0, "ACK alias, first codeword");
+    ndi     = far_ndi[0];
+    answers = feedback_count[0];
+    send_transmission(0, 0, !ndi, 16'h0000, 16'h0001);
+    for (int rv = 1; rv < 4; rv++) send_transmission(0, rv, !ndi, 16'h0000, 16'h0000);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0001);
+    send_transmission(0, 1, ndi, 16'h0000, 16'h0000);
+    cycles(30);
+    if (feedback_count[0] != answers) fail("ACK alias: codewords with their beat 0 lost got an answer");
+
+    // and releases the process in RECEIVING, AWAIT_VERDICT and AWAIT_RETX
+    ndi = next_ndi(0);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h03E0);
+    send_transmission(0, 0, !ndi, 16'h0000, 16'h03DF);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h001F);
+    expect_no_feedback(0, 30, "beat of another codeword in RECEIVING");
+    if (replay_done_count[0] != replay_mark[0]) fail("beat of another codeword in RECEIVING: a replay was sent");
+    ndi = next_ndi(0);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    wait_replay_visible(0, "beat of another codeword in AWAIT_VERDICT");
+    cycles(10);
+    send_transmission(0, 1, !ndi, 16'h0000, 16'h0002, 1'b0);
+    cycles(10);
+    decoder_hold = 0;
+    cycles(40);
+    if (replay_done_count[0] != replay_mark[0] + 1 || !replay_done_abort[0]) begin
+      fail("beat of another codeword in AWAIT_VERDICT: the replay did not end with dec_abort");
+    end
+    expect_no_feedback(0, 30, "beat of another codeword in AWAIT_VERDICT");
+    ndi = next_ndi(0);
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    expect_feedback(0, 0, 1'b1, "before a beat of another codeword in AWAIT_RETX");
+    send_transmission(0, 1, !ndi, 16'h0000, 16'h0002);
+    send_transmission(0, 1, ndi, 16'h0000, 16'h0000);
+    expect_no_feedback(0, 30, "beat of another codeword in AWAIT_RETX");
+    if (replay_done_count[0] != replay_mark[0]) fail("beat of another codeword in AWAIT_RETX: RV1 was replayed");
+
+    // model_receive_timer: the acknowledged state ends, and RECEIVING does not hold a lost codeword
+    clean_codeword(0, "receive timer, acknowledged codeword");
+    cycles(shadow_rx_timeout + 1);
+    send_transmission(0, 1, far_ndi[0], 16'h0000, 16'h0000);
+    expect_no_feedback(0, 30, "RV1 after the acknowledged state ended");
+    ndi = next_ndi(1);
+    send_transmission(1, 0, ndi, 16'h0000, 16'h03FE);
+    cycles(shadow_rx_timeout + 1);
+    send_transmission(1, 0, ndi, 16'h0000, 16'h01FF);
+    expect_no_feedback(1, 30, "beat 9 after RECEIVING timed out");
+    if (replay_done_count[1] != replay_mark[1]) fail("beat 9 after RECEIVING timed out: a replay was sent");
+
+    // model_stale_row: a reused process starts its rows from zero
+    ndi = next_ndi(1);
+    plan_verdict(1, PLAN_PASS);
+    @(negedge core_clk);
+    mark(1);
+    for (int b = 0; b < 10; b++) push_flat_beat(1, 0, b, ndi, 1'b0, 8, 5);
+    wait_beats_sent("stale row");
+    expect_replay(1, 16'h03FF, "stale row, first codeword");
+    expect_feedback(1, 0, 1'b0, "stale row, first codeword");
+    for (int r = 0; r < 10; r++) expect_flat_row(1, r, 10, "stale row, first codeword");
+    ndi = next_ndi(1);
+    plan_verdict(1, PLAN_PASS);
+    @(negedge core_clk);
+    mark(1);
+    push_flat_beat(1, 0, 0, ndi, 1'b0, 8, -2);
+    for (int b = 1; b < 10; b++) push_flat_beat(1, 0, b, ndi, 1'b1, 8, 0);
+    wait_beats_sent("stale row");
+    expect_replay(1, 16'h0001, "stale row, second codeword");
+    expect_flat_row(1, 0, -4, "stale row, second codeword");
+    expect_feedback(1, 0, 1'b0, "stale row, second codeword");
+
+    // model_replay_result_register: the only row is still in the result register
+    clean_codeword(2, "result register, first codeword");
+    ndi = next_ndi(2);
+    plan_verdict(2, PLAN_PASS);
+    @(negedge core_clk);
+    mark(2);
+    for (int b = 0; b < 9; b++) push_flat_beat(2, 0, b, ndi, 1'b1, 15, 7);
+    push_flat_beat(2, 0, 9, ndi, 1'b0, 15, 7);
+    wait_beats_sent("result register");
+    expect_replay(2, 16'h0200, "result register");
+    expect_flat_row(2, 9, 26, "result register");
+    if (replay_row_cycle[2][9] - rx_last_beat[2] != 5) begin
+      fail($sformatf("result register: row 9 on dec_* %0d cycles after beat 9, expected 5", replay_row_cycle[2][9] - rx_last_beat[2]));
+    end
+    expect_feedback(2, 0, 1'b0, "result register");
+
+    // model_replay_last_write: the second row is read on the edge that writes it
+    clean_codeword(5, "last write, first codeword");
+    ndi = next_ndi(5);
+    plan_verdict(5, PLAN_PASS);
+    @(negedge core_clk);
+    mark(5);
+    for (int b = 0; b < 8; b++) push_flat_beat(5, 0, b, ndi, 1'b1, 8, 0);
+    push_flat_beat(5, 0, 8, ndi, 1'b0, 8, 3);
+    push_flat_beat(5, 0, 9, ndi, 1'b0, 8, -4);
+    wait_beats_sent("last write");
+    expect_replay(5, 16'h0300, "last write");
+    expect_flat_row(5, 8, 6, "last write");
+    expect_flat_row(5, 9, -8, "last write");
+    if (replay_row_cycle[5][8] - rx_last_beat[5] != 5 || replay_row_cycle[5][9] != replay_row_cycle[5][8] + 1) begin
+      fail($sformatf("last write: rows 8 and 9 on dec_* %0d and %0d cycles after beat 9, expected 5 and 6",
+                     replay_row_cycle[5][8] - rx_last_beat[5], replay_row_cycle[5][9] - rx_last_beat[5]));
+    end
+    expect_feedback(5, 0, 1'b0, "last write");
+
+    // model_verdict_queued: the previous codeword's verdict while the next replay is held
+    ndi = next_ndi(0);
+    plan_verdict(0, PLAN_SILENT);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(0, 16'h03FF, "previous codeword");
+    tag = replay_done_tag[0];
+    ndi = next_ndi(0);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    plan_verdict(0, PLAN_FAIL);
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    cycles(10);
+    @(negedge core_clk);
+    verdict_push(0, tag, 1'b1, cycle + 1, 1'b0);
+    expect_no_feedback(0, 30, "verdict of the previous codeword");
+    decoder_hold = 0;
+    expect_replay(0, 16'h03FF, "replay held behind the previous verdict");
+    if (replay_done_tag[0] == tag) fail("replay after the previous codeword's verdict kept its tag");
+    expect_feedback(0, 0, 1'b1, "replay held behind the previous verdict");
+
+    // model_replay_abort: a new codeword on process 0 while its replay is stopped by credit,
+    // with process 3 completing RV1 right behind it
+    ndi_three = next_ndi(3);
+    plan_verdict(3, PLAN_FAIL);
+    send_transmission(3, 0, ndi_three, 16'h0000, 16'h0000);
+    expect_feedback(3, 0, 1'b1, "replay abort, process 3 RV0");
+    ndi = next_ndi(0);
+    @(negedge core_clk);
+    decoder_hold = 1;
+    send_transmission(0, 0, ndi, 16'h0000, 16'h0000);
+    wait_replay_visible(0, "replay abort");
+    cycles(10);
+    @(negedge core_clk);
+    mark(0);
+    mark(3);
+    ndi = next_ndi(0);
+    plan_verdict(3, PLAN_PASS);
+    push_beat(3, 1, 0, ndi_three, 1'b0, NONE, 1'b0, 1'b0);
+    push_beat(0, 0, 0, ndi, 1'b0, NONE, 1'b0, 1'b0);
+    push_beat(3, 1, 1, ndi_three, 1'b0, NONE, 1'b0, 1'b0);
+    wait_beats_sent("replay abort");
+    cycles(10);
+    decoder_hold = 0;
+    start = cycle;
+    while (replay_done_count[0] == replay_mark[0] && cycle - start < 200) @(negedge core_clk);
+    rows = replay_done_rows[0];
+    if (replay_done_count[0] != replay_mark[0] + 1 || !replay_done_abort[0]) begin
+      fail("replay abort: the replay of process 0 did not end with dec_abort");
+    end else if (rows == 16'h0000 || (rows & (rows + 16'h0001)) != 16'h0000 || $countones(rows) > 5) begin
+      fail($sformatf("replay abort: process 0 sent rows %04h before dec_abort, expected rows 0 up to at most 4", rows));
+    end
+    expect_replay(3, 16'h0FFF, "replay abort, process 3 RV1");
+    if (replay_row_cycle[3][0] <= replay_done_cycle[0]) fail("replay abort: process 3 started before the dec_abort beat");
+    expect_feedback(3, 1, 1'b0, "replay abort, process 3 RV1");
+    mark(0);
+    plan_verdict(0, PLAN_PASS);
+    @(negedge core_clk);
+    for (int b = 1; b < 10; b++) push_beat(0, 0, b, ndi, 1'b0, NONE, 1'b1, 1'b0);
+    wait_beats_sent("replay abort, new codeword");
+    expect_replay(0, 16'h03FF, "replay abort, new codeword");
+    expect_feedback(0, 0, 1'b0, "replay abort, new codeword");
   endtask
 
   // one codeword through RV3, with an erasure mask and the rows it adds for each RV
@@ -1035,6 +1261,8 @@
     if (retx_count[q] != first + 1) fail("RV2 of an aborted codeword was sent");
     encoder_on = 1;
 
+    retransmission_rounds();
+
     // retransmissions in the free slots while the encoder streams
     @(negedge core_clk);
     far_rx_on        = 1;
@@ -1055,6 +1283,173 @@
 
     drain("transmit");
     check_counters("transmit");
+    if (timer_compared < 16) fail($sformatf("only %0d transmit timer expiries were timed", timer_compared));
+  endtask
+
+  // ==========================================================================
+  // Retransmissions against each other, on every process
+  // ==========================================================================
+  function automatic bit all_active(int count);
+    for (int q = 0; q < count; q++) if (tx_state[q] != TX_ACTIVE || tx_queued[q]) return 0;
+    return 1;
+  endfunction
+
+  // processes 0 to count-1 take a codeword each and wait in ACTIVE with RV0 unanswered
+  task automatic hold_processes(int count, string what);
+    int start;
+    wait_transmit_idle(what);
+    for (int q = 0; q < count; q++) plan_feedback(q, PLAN_SILENT);
+    @(negedge core_clk);
+    encoder_next      = 0;
+    encoder_codewords = count;
+    start = cycle;
+    while (!all_active(count) && cycle - start < 40 * count) @(negedge core_clk);
+    if (!all_active(count)) fail($sformatf("%s: %0d codewords did not leave their processes ACTIVE", what, count));
+    cycles(GUARD_ABORT + 4);
+  endtask
+
+  task automatic release_process(int q, string what);
+    int start;
+    @(negedge core_clk);
+    push_feedback(q, 0, 1'b0, 1'b0);
+    start = cycle;
+    while (tx_state[q] != TX_IDLE && cycle - start < 40) @(negedge core_clk);
+    if (tx_state[q] != TX_IDLE) fail($sformatf("%s: ACK did not release process %0d", what, q));
+  endtask
+
+  task automatic set_tx_timeout(int value);
+    apb_write(REG_TX_TIMEOUT, value);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+  endtask
+
+  // RV1 of process p takes a one-cycle gap in a helper codeword, so its second beat
+  // waits behind the helper's beats 4 to 9. In between come either two messages that p
+  // must drop, after which its timer sends RV2, or an ACK that withholds the second beat.
+  task automatic retransmission_held(int p, bit acknowledge, string what);
+    int helper;
+    int start;
+    int first;
+    helper = lowest_idle();
+    plan_feedback(helper, PLAN_ACK);
+    if (!acknowledge) begin
+      plan_feedback(p, PLAN_SILENT);
+      plan_feedback(p, PLAN_ACK);
+    end
+    first = retx_count[p];
+    @(negedge core_clk);
+    push_feedback(p, 0, 1'b1, 1'b0);
+    push_encoder(0, 3);
+    push_encoder_gap();
+    push_encoder(4, 15);
+    start = cycle;
+    while (retx_pid != p && cycle - start < 100) @(negedge core_clk);
+    if (retx_pid != p) begin
+      fail($sformatf("%s: RV1 of process %0d did not start", what, p));
+      return;
+    end
+    if (acknowledge) begin
+      push_feedback(p, 0, 1'b0, 1'b0);
+      wait_encoder_plan(what);
+      cycles(20);
+    end else begin
+      push_feedback(p, 0, 1'b1, 1'b0);
+      push_feedback(p, 1, 1'b1, 1'b0);
+      while (retx_count[p] == first && cycle - start < 100) @(negedge core_clk);
+      if (retx_last_cycle[p] - retx_start_cycle[p] < 4) begin
+        fail($sformatf("%s: the second beat of process %0d was not held back", what, p));
+      end
+      wait_encoder_plan(what);
+    end
+    while (tx_state[helper] != TX_IDLE && cycle - start < 200) @(negedge core_clk);
+  endtask
+
+  task automatic retransmission_rounds();
+    int start;
+
+    // reference: one codeword whose RV0 is not answered
+    wait_transmit_idle("timer reference");
+    for (int q = 0; q < PROCESSES; q++) receiver_plan_head[q] = receiver_plan_tail[q];
+    plan_feedback(0, PLAN_SILENT);
+    plan_feedback(0, PLAN_ACK);
+    @(negedge core_clk);
+    encoder_next      = 0;
+    encoder_codewords = 1;
+    wait_transmit_idle("timer reference");
+    if (timer_reference == NONE) fail("no uncontended transmit timer expiry to time");
+
+    // second beats held back, with feedback in between, on processes 1 to 7 and then 0
+    for (int acknowledge = 0; acknowledge < 2; acknowledge++) begin
+      hold_processes(8, "held second beats");
+      release_process(0, "held second beats");
+      for (int p = 1; p < PROCESSES; p++) retransmission_held(p, acknowledge, "held second beat");
+      hold_processes(1, "held second beat of process 0");
+      retransmission_held(0, acknowledge, "held second beat");
+    end
+
+    // model_retx_second_beat: the next codeword takes process 0 after its second beat was withheld
+    plan_feedback(0, PLAN_ACK);
+    @(negedge core_clk);
+    encoder_codewords = 1;
+    wait_transmit_idle("codeword after a withheld second beat");
+
+    // model_feedback_ndi: an ACK of an aborted codeword does not release the next one
+    plan_feedback(0, PLAN_SILENT);
+    plan_feedback(0, PLAN_SILENT);
+    plan_feedback(0, PLAN_ACK);
+    @(negedge core_clk);
+    push_encoder(0, 12);
+    push_encoder(0, 15);
+    wait_encoder_plan("ACK of an aborted codeword");
+    start = cycle;
+    while (!all_active(1) && cycle - start < 100) @(negedge core_clk);
+    cycles(GUARD_ABORT + 4);
+    push_feedback(0, 0, 1'b0, 1'b0, !tx_ndi_model[0]);
+    cycles(10);
+    if (tx_state[0] != TX_ACTIVE) fail("ACK with the aborted codeword's NDI released the next codeword");
+    push_feedback(0, 0, 1'b1, 1'b0);
+    wait_transmit_idle("ACK of an aborted codeword");
+
+    // RV1 on all eight back to back, each started while the one before still sends its
+    // second beat. A third of them get no answer, so their timers time RV2 alone.
+    for (int pass = 0; pass < 3; pass++) begin
+      hold_processes(8, "back-to-back RV1");
+      for (int q = 0; q < PROCESSES; q++) begin
+        if (q % 3 == pass) begin
+          plan_feedback(q, PLAN_SILENT);
+          plan_feedback(q, PLAN_ACK);
+        end else begin
+          plan_feedback(q, PLAN_ACK);
+        end
+      end
+      @(negedge core_clk);
+      for (int q = 0; q < PROCESSES; q++) push_feedback(q, 0, 1'b1, 1'b0);
+      wait_transmit_idle("back-to-back RV1");
+    end
+
+    // A codeword aborted just as its RV1 starts, by a beat 0 that starts the next codeword
+    // on the same process. The old second beat must be withheld, and the RV1 that a
+    // TX_TIMEOUT of 1 queues for the new codeword must still go out. Processes below p
+    // hold a long timeout so that p is the lowest idle.
+    set_tx_timeout('h2000);
+    hold_processes(7, "abort during RV1");
+    set_tx_timeout(1);
+    for (int p = PROCESSES - 1; p >= 0; p--) begin
+      for (int cut = 12; cut <= 15; cut++) begin
+        @(negedge core_clk);
+        push_encoder(0, cut - 1);
+        push_encoder(0, 15);
+        wait_encoder_plan("abort during RV1");
+        start = cycle;
+        while (!(tx_state[p] == TX_IDLE && retx_pid == NONE) && cycle - start < 200) @(negedge core_clk);
+        if (tx_state[p] != TX_IDLE) fail($sformatf("abort during RV1: process %0d still busy", p));
+        cycles(IDLE_SETTLE);
+      end
+      if (p > 0) release_process(p - 1, "abort during RV1");
+    end
+    set_tx_timeout('h1A5);
+    wait_transmit_idle("abort during RV1");
   endtask
 
   function automatic int retx_total(logic [7:0] processes);
@@ -1172,6 +1567,15 @@
     wait_core_ready("after an APB reset");
     cycles(1500);
 
+    // minimum length at points spread over the loop, read back from the first cycle after it
+    drain("before APB resets across the loop");
+    for (int round = 0; round < 12; round++) begin
+      #(1.0 * random_range(0, 100));
+      apb_reset(8.0 * apb_period, 1'b0);
+      apb_reset_readout($sformatf("APB reset %0d across the loop", round), 1'b1);
+      note($sformatf("APB reset %0d: CORE_READY in answered read %0d", round, readout_answers));
+    end
+
     // a write in the first cycle after the reset is dropped with an error
     drain("before the second APB reset");
     apb_reset(12.0 * apb_period, 1'b0);
@@ -1219,6 +1623,7 @@
       fbi_pid   = 3'(random_word());
       fbi_rv    = 2'(random_word());
       fbi_nack  = random_word() % 2;
+      fbi_ndi   = random_word() % 2;
       vrd_valid = random_percent(20);
       vrd_pid   = 3'(random_word());
       vrd_tag   = 2'(random_word());
@@ -1297,7 +1702,9 @@
       while (!enc_ready) @(negedge core_clk);
       shadow_from_apb();
       cycles(offset);
-      apb_reset(8.0 * apb_period);
+      apb_reset(8.0 * apb_period, 1'b0);
+      apb_reset_readout($sformatf("APB reset %0d cycles after the shadow load", offset), 1'b0);
+      note($sformatf("APB reset at offset %0d: CORE_READY in answered read %0d", offset, readout_answers));
       recover_core("APB reset sweep");
       pid = (pid + 1) % PROCESSES;
       quick_check(pid, $sformatf("APB reset %0d cycles after the shadow load", offset));

@@ -2,8 +2,14 @@
 # constraints.tcl : strict SDC read and constraint checks
 # ============================================================================
 
-# The flow leaves SIGNOFF_MODE unset: functional clocks with scan_en and
-# scan_mode free, so shift paths are timed and repaired too.
+# Each stage sets SIGNOFF_MODE first. Placement, the tree and the setup
+# and hold repairs run in func, where scan_en and scan_mode are held low,
+# and shift mode gets its own hold repair and setup check after the tree.
+# With both controls free, scan_en would be timed at 1 GHz into every scan
+# flop and the repairs would chase paths that no mode has.
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ni {func shift}} {
+  error "constraints: set SIGNOFF_MODE to func or shift before reading the SDC"
+}
 tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 if {[regexp -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $sdc_messages message]} {
   error "constraints: the SDC does not read cleanly: $message"

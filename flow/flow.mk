@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement of harq_engine
+# flow.mk : harq_engine from synthesis to GDS and views
 # ============================================================================
 
 FLOW_DIR     ?= build/flow
@@ -15,7 +15,7 @@ endif
 FLOW_LOGS   = $(FLOW_DIR)/logs
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault power-sources flow-clean FORCE
+.PHONY: synth floorplan place cts route eco final gds views ci-flow check-floorplan check-floorplan-fault power-sources flow-clean FORCE
 
 # ---------------------------------------------------------------- stamps
 # A stage reruns when the content of its scripts, sources or settings
@@ -30,7 +30,7 @@ endef
 define openroad_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "openroad $(1) > $(FLOW_LOGS)/$(2).log"
-	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) \
+	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) LONGLIFE_TCL=$(LONGLIFE_TCL) \
 	  /usr/bin/time -f '$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/$(2).time \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
@@ -130,6 +130,106 @@ $(FLOW_DIR)/3_place_%.txt: $(FLOW_DIR)/3_place.odb flow/timing_report.tcl $(LONG
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/timing_report.tcl > $(FLOW_LOGS)/3_place_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/3_place_$*.log; exit 1; }
 	@head -n 3 $@
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+BACKEND_INPUTS = flow/corners.tcl flow/optimization.tcl flow/constraints.tcl flow/supplies.tcl flow/repair.tcl \
+                 $(sort $(FLOW_SDC) $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)) $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+
+$(FLOW_STAMPS)/cts.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/cts.tcl flow/libraries.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_STAMPS)/cts_post.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/cts_post.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_STAMPS)/cts_shift.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/cts_shift.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(call openroad_stage,flow/cts.tcl,4_1_cts)
+
+$(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_STAMPS)/cts_post.sha
+	$(call openroad_stage,flow/cts_post.tcl,4_2_repair)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_repair.odb $(FLOW_STAMPS)/cts_shift.sha
+	$(call openroad_stage,flow/cts_shift.tcl,4_3_shift)
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# ============================================================================
+# Routing and ECO
+# ============================================================================
+
+$(FLOW_STAMPS)/route.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/route.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/detail_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
+
+$(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/eco.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
+	$(call openroad_stage,flow/route.tcl,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
+	$(call openroad_stage,flow/detail_route.tcl,5_2_route)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(call openroad_stage,flow/eco.tcl,5_3_eco)
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+eco: $(FLOW_DIR)/5_3_eco.odb
+
+# ============================================================================
+# Final database, GDS and views
+# ============================================================================
+
+FINAL_OUTPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
+VIEWS_DIR     = $(FLOW_DIR)/views
+
+$(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
+
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/finish.sha
+	$(call openroad_stage,flow/finish.tcl,6_finish)
+
+# The GDS is streamed with the platform's layer map and the kit's cells.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	@echo "klayout flow/gds.py > $(FLOW_LOGS)/6_gds.log"
+	@/usr/bin/time -f '6_gds: %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/6_gds.time \
+	  klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ -r flow/gds.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@cat $(FLOW_LOGS)/6_gds.time
+
+final: $(FINAL_OUTPUTS) $(FLOW_DIR)/6_final.gds
+
+gds: $(FLOW_DIR)/6_final.gds
+
+# One session a corner, so that each Liberty view holds its own corner's
+# delays. The slow session also writes the LEF abstract and the func SDC,
+# and a shift session the shift SDC.
+define view_session
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	@echo "openroad flow/views.tcl ($(1) $(2)) > $(FLOW_LOGS)/7_views_$(1)_$(2).log"
+	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	  /usr/bin/time -f '7_views_$(1)_$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/7_views_$(1)_$(2).time \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_LOGS)/7_views_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/7_views_$(1)_$(2).log; exit 1; }
+endef
+
+VIEW_FILES = $(VIEWS_DIR)/harq_engine.lef $(VIEWS_DIR)/harq_engine_slow.lib $(VIEWS_DIR)/harq_engine_fast.lib \
+             $(VIEWS_DIR)/harq_engine_func.sdc $(VIEWS_DIR)/harq_engine_shift.sdc
+
+$(VIEW_FILES) &: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(BACKEND_INPUTS)
+	$(call view_session,slow,func)
+	$(call view_session,fast,func)
+	$(call view_session,slow,shift)
+
+views: $(VIEW_FILES) $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
 
 # ============================================================================
 # Checks

@@ -8,6 +8,7 @@ set script_dir [file dirname [info script]]
 read_db $flow_dir/2_floorplan.odb
 source $script_dir/libraries.tcl
 source $script_dir/optimization.tcl
+set ::env(SIGNOFF_MODE) func
 source $script_dir/constraints.tcl
 source $script_dir/supplies.tcl
 

@@ -7,6 +7,11 @@
 # clock gates come only from the project's own scripts and RTL.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
 
+# scan_en reaches every scan flop. Without a fanout limit, repair buffers
+# it along its Steiner route as a chain of over 100 buffers, and the limit
+# makes it a tree.
+set_max_fanout 24 [current_design]
+
 # ---------------------------------------------------------------- wire RC
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 

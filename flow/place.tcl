@@ -8,6 +8,7 @@ set script_dir [file dirname [info script]]
 read_db $flow_dir/3_2_scan_stitch.odb
 source $script_dir/libraries.tcl
 source $script_dir/optimization.tcl
+set ::env(SIGNOFF_MODE) func
 source $script_dir/constraints.tcl
 source $script_dir/supplies.tcl
 
@@ -18,9 +19,14 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
-# Every switching port gets its own buffer at the edge.
+# Every switching port gets its own buffer at the edge. buffer_ports and
+# repair_design pass over nets under case analysis, so the scan controls
+# are freed for this step alone. scan_en then gets its port buffer and a
+# buffer tree to its 5,300 pins.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 write_db $flow_dir/3_3_resized.odb
 
 # ============================================================================
@@ -39,7 +45,7 @@ write_db $flow_dir/3_place.odb
 # Reports
 # ============================================================================
 
-# flow mode, scan controls free; each sign-off mode has its own report
+# func mode; each sign-off mode also has its own report
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1

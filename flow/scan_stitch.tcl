@@ -234,6 +234,57 @@ proc output_net {flop} {
   return $net
 }
 
+# The RTL ties every scan_out low through its own buffer from one tie
+# cell. Left in place, those buffers keep driving the port nets after the
+# chain ends join them, so each scan_out net would have two drivers.
+set tie_cells {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set net [$scan_out getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIELO* $master_name]} {
+      lappend tie_cells $driver
+      continue
+    }
+    if {![string match BUF* $master_name]} {
+      error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName] ($master_name), not a tie buffer"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set tie_iterm [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+    if {$tie_iterm eq "NULL" || ![string match TIELO* [[[$tie_iterm getInst] getMaster] getName]]} {
+      error "scan_stitch: the buffer on scan_out\[$chain\] is not fed by a tie-low cell"
+    }
+    lappend tie_cells [$tie_iterm getInst]
+    odb::dbInst_destroy $driver
+  }
+  $scan_out disconnect
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# A tie cell goes once nothing else reads it.
+set removed 0
+foreach tie [lsort -unique $tie_cells] {
+  set net [[$tie findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "scan_stitch: scan_out tie buffers removed, $removed tie cells with them"
+
 set chain_file [open $::env(FLOW_DIR)/scan_chains.txt w]
 puts $chain_file "# chain clock length, then each flop from scan_in to scan_out"
 puts $chain_file "# SDFH has only QN, so every stage inverts the shifted bit"
@@ -252,8 +303,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [output_net $flop]
   }
 
-  # The RTL ties scan_out low. The port leaves the tie net for the chain.
-  $scan_out disconnect
   $scan_out connect $net
 
   set clock [expr {$chain == $apb_chain ? "apb_clk" : "core_clk"}]
@@ -264,18 +313,3 @@ for {set chain 0} {$chain < 16} {incr chain} {
   puts [format "scan_stitch: chain %2d on %-8s %4d flops" $chain $clock [llength $order($chain)]]
 }
 close $chain_file
-
-# Tie cells and nets that only the scan outputs used
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      break
-    }
-  }
-}

@@ -11,7 +11,7 @@ module four_state_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES  = 8;
   localparam int CONTROLS          = 9;
-  localparam int DATA              = 14;
+  localparam int DATA              = 15;
 
   // clock, reset, test
   logic         core_clk = 1'b0;
@@ -40,10 +40,12 @@ module four_state_tb;
   logic [2:0]   fbi_pid = '0;
   logic [1:0]   fbi_rv = '0;
   logic         fbi_nack = 1'b0;
+  logic         fbi_ndi  = 1'b0;
   logic         fbo_valid;
   logic [2:0]   fbo_pid;
   logic [1:0]   fbo_rv;
   logic         fbo_nack;
+  logic         fbo_ndi;
 
   // east
   logic         dec_valid;
@@ -137,7 +139,7 @@ module four_state_tb;
   string control_names [CONTROLS] = '{"tx_valid", "fbo_valid", "dec_valid", "dec_last", "dec_abort",
                                       "enc_ready", "apb_pready", "apb_pslverr", "apb_irq"};
   string data_names [DATA] = '{"tx_data", "tx_pid", "tx_rv", "tx_beat", "tx_ndi", "fbo_pid", "fbo_rv",
-                               "fbo_nack", "dec_data", "dec_pid", "dec_row", "dec_tag", "apb_prdata",
+                               "fbo_nack", "fbo_ndi", "dec_data", "dec_pid", "dec_row", "dec_tag", "apb_prdata",
                                "scan_out"};
 
   logic [CONTROLS-1:0] control_unknown;
@@ -149,7 +151,7 @@ module four_state_tb;
                             $isunknown(dec_valid), $isunknown(fbo_valid), $isunknown(tx_valid)};
   assign data_unknown = {$isunknown(scan_out), $isunknown(apb_prdata), $isunknown(dec_tag),
                          $isunknown(dec_row), $isunknown(dec_pid), $isunknown(dec_data),
-                         $isunknown(fbo_nack), $isunknown(fbo_rv), $isunknown(fbo_pid),
+                         $isunknown(fbo_ndi), $isunknown(fbo_nack), $isunknown(fbo_rv), $isunknown(fbo_pid),
                          $isunknown(tx_ndi), $isunknown(tx_beat), $isunknown(tx_rv), $isunknown(tx_pid),
                          $isunknown(tx_data)};
 

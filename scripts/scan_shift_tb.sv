@@ -36,10 +36,12 @@ module scan_shift_tb;
   logic [2:0]   fbi_pid = '0;
   logic [1:0]   fbi_rv = '0;
   logic         fbi_nack = 1'b0;
+  logic         fbi_ndi  = 1'b0;
   logic         fbo_valid;
   logic [2:0]   fbo_pid;
   logic [1:0]   fbo_rv;
   logic         fbo_nack;
+  logic         fbo_ndi;
 
   // east
   logic         dec_valid;

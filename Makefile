@@ -23,10 +23,10 @@ all: place
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# CI: sources, bench and mutants, then the flow through global placement
+# CI: sources, bench, coverage and mutants, then the flow through global placement
 # with the early sign-off run and the floorplan check
 test ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-flow
 
 signoff: place

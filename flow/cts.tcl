@@ -97,10 +97,11 @@ foreach port {core_clk apb_clk} {
 # Macro leaf buffers
 # ============================================================================
 
-# Each macro clock pin gets a BUFx16f of its own beside the pin. It is fed
-# from the net that feeds the register leaf buffer nearest the pin, so the
-# macro sees about the arrival of the registers around it. Only buffers
-# are followed, so no macro clock passes a clock gate.
+# Each macro clock pin gets a BUFx16f of its own beside the pin, fed from
+# the output of the register leaf buffer nearest the pin. Fed one level
+# higher, the macros were clocked 15 ps ahead of the earliest register and
+# set the skew. Only buffers are followed, so no macro clock passes a
+# clock gate.
 proc leaf_buffers {net_name} {
   set block [ord::get_db_block]
   set queue [list [$block findNet $net_name]]
@@ -160,7 +161,7 @@ foreach item $macro_pins {
   if {$nearest eq ""} {
     error "cts: no register leaf buffer on $net_name for [$macro getName]"
   }
-  set feed [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm Y] getNet]
 
   set name "[$macro getName]_[[$iterm getMTerm] getName]_leaf"
   set buffer [odb::dbInst_create $block $leaf_master $name]
@@ -186,8 +187,9 @@ detailed_placement
 # net over the target gets a BUFx24 driver, and if that is not enough and
 # it has four loads or more, they are split in two halves, each behind a
 # BUFx16f of its own. A split does nothing for a net whose slew comes from
-# one long wire. The target leaves room for the routed wire.
-set slew_target 28.0
+# one long wire. The target leaves room for the routed wire, which at 28 ps
+# still left eight pins between 35 and 50 ps.
+set slew_target 25.0
 set split_count 0
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

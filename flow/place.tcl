@@ -8,6 +8,16 @@ set script_dir [file dirname [info script]]
 read_db $flow_dir/3_2_scan_stitch.odb
 source $script_dir/libraries.tcl
 source $script_dir/optimization.tcl
+
+# Each macro's write mask is tied high in the RTL, 64 pins on one tie cell,
+# which repair leaves alone as a constant net. Routed, such a net reached
+# 1.8 ns of slew, so every tie pin gets a tie cell of its own beside it.
+# This comes before the SDC is read, since the timer keeps the old tie
+# nets' constants otherwise and reports their pins unconstrained.
+foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_pin]
+}
+
 set ::env(SIGNOFF_MODE) func
 source $script_dir/constraints.tcl
 source $script_dir/supplies.tcl

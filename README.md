@@ -14,9 +14,11 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 The picture is the placed database of run 01, drawn by flow/layout_image.py.
 
 **Status: not signed off.** The full design is placed at 1.0 GHz and meets
-functional setup at SS with every derate. The clock tree, routing, GDS and
-the full sign-off run are the next work, and no `signoff` run of the whole
-configuration has been made yet (runs/ records what was run).
+functional setup at SS with every derate. A trial clock tree and route of
+the RTL before the protocol fixes closed without overflow or router
+violations. The routed layout of the current RTL, GDS, the hand-off views
+and the full sign-off run are the next work, and no `signoff` run of the
+whole configuration has been made yet (runs/ records what was run).
 
 ## Targets and results
 
@@ -34,10 +36,10 @@ run that gave it.
 | Starting utilization | 52% | 52.00% | commit f2c52e5, `make outline-check` |
 | Outline, height over width | 1.3 | core 95.58 x 124.20 um (1.299), die 100.98 x 131.22 um (1.299) | commit f2c52e5, `make outline-check` |
 | Cells (planned 49,000) | 98,000 at most | 33,602 after synthesis, 39,436 after placement | commit f2c52e5, `make place` |
-| Clock insertion delay | 350 ps or less | not yet measured (no tree) | |
-| Clock skew | 80 ps or less | not yet measured (no tree) | |
+| Clock insertion delay | 350 ps or less | 351.9 ps at SS on estimates, trial tree on the RTL before cced4de (over) | runs/03_clock_tree |
+| Clock skew | 80 ps or less | 96.5 ps at SS on estimates, same trial tree (over) | runs/03_clock_tree |
 | Static IR drop per rail | 3% or less | not yet measured | |
-| Signals on M1 to M7, clock trunks on M6 and M7 | | not yet routed | |
+| Routing, signals on M1 to M7 | no overflow, no violation | trial route on the RTL before cced4de: no overflow, 0 router violations, +16.3 ps setup at SS, +8.9 ps hold at FF (OpenRCX); layer report not yet run | runs/04_route |
 
 ## Using it
 

@@ -34,7 +34,8 @@ check_constraints
 # ============================================================================
 
 report_timing_summary "shift hold before repair"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 
 detailed_placement
 check_placement -verbose

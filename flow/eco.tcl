@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : last repairs on the routed database, incremental route
+# eco.tcl : last repairs on the routed database and a new route
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
@@ -44,9 +44,11 @@ if {[string match *VIOLATED* $electrical]} {
   incr misses
 }
 
+# The extraction drops the router's patches from this session's database,
+# so a clean run keeps the routed file as it is.
 if {$misses == 0} {
   puts "eco: nothing to repair"
-  write_db $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/5_2_route.odb $flow_dir/5_3_eco.odb
   exit 0
 }
 
@@ -54,54 +56,31 @@ if {$misses == 0} {
 # Repair
 # ============================================================================
 
-# Each net is fingerprinted by its pins and their places, so that the wires
-# of every net that the repair changes or moves can be dropped afterwards.
-proc net_prints {} {
-  set prints [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-    }
-    dict set prints [$net getName] [lsort $pins]
-  }
-  return $prints
-}
-
-set before [net_prints]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
-set changed 0
+# ============================================================================
+# Route again
+# ============================================================================
+
+# An incremental route on a database read from file rerouted every net
+# over the old wires and ended with over a million violations. Every
+# signal wire is dropped and the block is routed again from new guides.
+set dropped 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
   }
 }
-puts "eco: $changed nets changed, their wires dropped"
-global_route -end_incremental
-
-detailed_route \
-  -output_drc $flow_dir/5_3_eco_drc.rpt \
-  -verbose 1
+puts "eco: wires of $dropped nets dropped"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

@@ -45,6 +45,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $flow_dir/6_final.v
 
 # ASAP7 has one extraction rule set, so both corners read the same SPEF.
+# Read once without a corner, it left fast-corner hold 4 ps off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
@@ -53,7 +54,8 @@ write_spef $flow_dir/6_final.spef
 # Reports
 # ============================================================================
 
-read_spef $flow_dir/6_final.spef
+read_spef -corner slow $flow_dir/6_final.spef
+read_spef -corner fast $flow_dir/6_final.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $script_dir/repair.tcl

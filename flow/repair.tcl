@@ -9,6 +9,11 @@
 set setup_margin 10
 set hold_margin  15
 
+# About 4,700 scan and macro inputs need up to 60 ps more at FF, and one
+# synchronizer stage takes thousands of tries before it gives. The stock
+# cap of 20% of the instances stopped the repair there (RSZ-0060).
+set hold_buffer_percent 40
+
 # One line per corner with setup WNS and TNS and the worst hold slack
 proc report_timing_summary {label} {
   foreach corner {slow fast} {

@@ -43,17 +43,104 @@ write_db $flow_dir/5_1_grt_unrepaired.odb
 estimate_parasitics -global_routing
 report_timing_summary "func global route"
 
-repair_design
+# Routed nets came out up to 15 ps over the 60 ps limit without a margin.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# The incremental routes after the repairs gave moved clock buffers the
+# signal layers, and 96 trunk nets came out on M4 and M5. The guides for
+# detailed route come from one more full route instead.
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+
+# ============================================================================
+# Trunk guides into clock gates
+# ============================================================================
+
+# The router takes a clock gate's CLK pin for a register clock, so a trunk
+# net that feeds clock gates gets the signal layers. Its guides away from
+# the pins are lifted onto the trunk layers, M2 and M4 onto M6 and M3 and
+# M5 onto M7, and each pin's via stack is carried up to M6.
+proc lifted {layer_name} {
+  regexp {^M(\d)$} $layer_name -> level
+  if {$level >= 6 || $level == 1} {
+    return $layer_name
+  }
+  return [expr {$level % 2 == 0 ? "M6" : "M7"}]
+}
+
+proc box_key {box} {
+  return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set lifted_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set gates 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      incr gates
+    } elseif {![regexp {^(BUF|INV)} $master_name]} {
+      set trunk 0
+    }
+  }
+  if {!$trunk || $gates == 0} {
+    continue
+  }
+
+  # pin gcells and the top of each via stack there
+  set stacks [dict create]
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      dict set stacks [box_key [$guide getBox]] 1
+    }
+  }
+  set keep {}
+  set lift {}
+  foreach guide [$net getGuides] {
+    set key [box_key [$guide getBox]]
+    if {[dict exists $stacks $key]} {
+      regexp {^M(\d)$} [[$guide getViaLayer] getName] -> top
+      dict set stacks $key [expr {max([dict get $stacks $key], $top)}]
+    } else {
+      lappend lift [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$guide getBox]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  foreach item $lift {
+    lassign $item layer_name via_name box
+    set layers [lsort [list [lifted $layer_name] [lifted $via_name]]]
+    odb::dbGuide_create $net [$tech findLayer [lindex $layers 0]] [$tech findLayer [lindex $layers 1]] $box 0
+  }
+  dict for {key top} $stacks {
+    lassign $key x_min y_min x_max y_max
+    set box [odb::new_Rect $x_min $y_min $x_max $y_max]
+    for {set level $top} {$level < 6} {incr level} {
+      odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M[expr {$level + 1}]] $box 0
+    }
+    odb::dbGuide_create $net [$tech findLayer M6] [$tech findLayer M6] $box 0
+  }
+  incr lifted_nets
+}
+puts "route: guides of $lifted_nets trunk nets into clock gates lifted to M6 and M7"
 
 check_placement -verbose
 global_connect

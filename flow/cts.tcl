@@ -59,15 +59,15 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # SLVT buffers keep the insertion delay under 350 ps at SS with the aging
 # derate, about 40 ps less than LVT. Dummy loads are left out, since they
-# add up to 11 fF to a trunk net. Clusters of at most 12 sinks within 15 um
-# keep the leaf nets short.
+# add up to 11 fF to a trunk net. The builder sizes the sink clusters
+# itself: with clusters of at most 12 sinks within 15 um it built a tree
+# 4 ps later at the latest register and 7 ps wider in skew (placement
+# estimates with trunk wire on M6 and M7, same placement).
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -buf_list $buffers \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 15 \
   -distance_between_buffers 30 \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -97,8 +97,8 @@ foreach port {core_clk apb_clk} {
 # Macro leaf buffers
 # ============================================================================
 
-# Each macro clock pin gets a BUFx16f of its own beside the pin, fed from
-# the output of the register leaf buffer nearest the pin. Fed one level
+# Each macro clock pin gets a BUFx24 of its own, fed from the output of the
+# register leaf buffer nearest the pin and placed halfway to it. Fed one level
 # higher, the macros were clocked 15 ps ahead of the earliest register and
 # set the skew. Only buffers are followed, so no macro clock passes a
 # clock gate.
@@ -134,19 +134,12 @@ proc leaf_buffers {net_name} {
   return $leaves
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 foreach item $macro_pins {
   lassign $item iterm net_name
   set macro [$iterm getInst]
   set macro_box [$macro getBBox]
   lassign [center [$iterm getBBox]] pin_x pin_y
-
-  # a spot 1.5 um outside the halo, on the pin's side
-  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set spot_x [expr {[$macro_box xMin] - round(3.5 * $dbu) - [$leaf_master getWidth]}]
-  } else {
-    set spot_x [expr {[$macro_box xMax] + round(3.5 * $dbu)}]
-  }
 
   set nearest ""
   set best Inf
@@ -163,9 +156,14 @@ foreach item $macro_pins {
   }
   set feed [[$nearest findITerm Y] getNet]
 
+  # Halfway between the feeding buffer and the pin, so neither wire is long
+  lassign [center [$nearest getBBox]] feed_x feed_y
+  set spot_x [expr {($feed_x + $pin_x) / 2}]
+  set spot_y [expr {($feed_y + $pin_y) / 2}]
+
   set name "[$macro getName]_[[$iterm getMTerm] getName]_leaf"
   set buffer [odb::dbInst_create $block $leaf_master $name]
-  $buffer setLocation $spot_x $pin_y
+  $buffer setLocation $spot_x $spot_y
   $buffer setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block "${name}_net"]
   $leaf_net setSigType CLOCK
@@ -182,141 +180,15 @@ detailed_placement
 # Clock slew repair
 # ============================================================================
 
-# The builder ends its H-tree with up to 15 buffers on one net, which at SS
-# gives those nets 50 to 80 ps of slew against the 35 ps limit. Each clock
-# net over the target gets a BUFx24 driver, and if that is not enough and
-# it has four loads or more, they are split in two halves, each behind a
-# BUFx16f of its own. A split does nothing for a net whose slew comes from
-# one long wire. The target leaves room for the routed wire, which at 28 ps
-# still left eight pins between 35 and 50 ps.
-set slew_target 25.0
-set split_count 0
+# Slew repair by flow/clock_slew.tcl. In this session, the loads that one
+# pass gives a feeding net were not always seen by the next pass's
+# estimate: a net left at 54 ps here measured 54 ps in a new session,
+# which then mended it in one pass. cts_post.tcl therefore runs the repair
+# again in a session of its own.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-
-proc clock_drivers {} {
-  set block [ord::get_db_block]
-  set queue {}
-  foreach port {core_clk apb_clk} {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
-  set drivers {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        set output [$inst findITerm Y]
-      } elseif {[string match ICG* $master_name]} {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      if {[$output getNet] ne "NULL"} {
-        lappend drivers $inst
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  return $drivers
-}
-
-proc output_net {inst} {
-  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-  return [$output getNet]
-}
-
-proc worst_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc split_loads {driver} {
-  set block [ord::get_db_block]
-  set net [output_net $driver]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [center [$iterm getBBox]] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set name "clkbuf_split_[incr ::split_count]"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block "clknet_split_$::split_count"]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-  }
-}
-
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set failing {}
-  foreach driver [clock_drivers] {
-    if {[worst_slew [output_net $driver]] > $slew_target} {
-      lappend failing $driver
-    }
-  }
-  set upsized 0
-  foreach driver $failing {
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master_name -> size suffix] && $size < 24} {
-      $driver swapMaster [[ord::get_db] findMaster BUFx24$suffix]
-      incr upsized
-    }
-  }
-  estimate_parasitics -placement
-  set split 0
-  foreach driver $failing {
-    set net [output_net $driver]
-    if {[worst_slew $net] > $slew_target && [llength [$net getITerms]] > 4} {
-      split_loads $driver
-      incr split
-    }
-  }
-  puts "cts: slew pass $pass, [llength $failing] nets over $slew_target ps, $upsized drivers upsized, $split nets split"
-  detailed_placement
-  if {[llength $failing] == 0} {
-    break
-  }
-}
+set ::clock_slew_passes 6
+source $script_dir/clock_slew.tcl
 
 global_connect
 check_placement -verbose

@@ -23,13 +23,18 @@ source $script_dir/constraints.tcl
 check_constraints
 
 # ============================================================================
-# Repair
+# Clock slew, then repair
 # ============================================================================
+
+# Clock nets over the slew target after the tree's own session
+set ::clock_slew_passes 3
+source $script_dir/clock_slew.tcl
 
 report_timing_summary "func before repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 
 detailed_placement
 optimize_mirroring

@@ -139,10 +139,10 @@ BACKEND_INPUTS = flow/corners.tcl flow/optimization.tcl flow/constraints.tcl flo
                  $(sort $(FLOW_SDC) $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)) $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 
 $(FLOW_STAMPS)/cts.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/cts.tcl flow/libraries.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/cts.tcl flow/clock_slew.tcl flow/libraries.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_STAMPS)/cts_post.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/cts_post.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/cts_post.tcl flow/clock_slew.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_STAMPS)/cts_shift.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/cts_shift.tcl $(BACKEND_INPUTS),)

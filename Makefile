@@ -18,7 +18,8 @@ include scripts/checks.mk
 # ---------------------------------------------------------------- top targets
 .PHONY: all test ci bench signoff
 
-all: place
+# The whole flow: GDS, final netlist and SPEF, and the LEF, Liberty and SDC views
+all: final views
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -29,5 +30,14 @@ test ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-flow
 
-signoff: place
-	signoff run $(CONFIG)
+# The whole flow from the sources to GDS and the hand-off views, then the
+# sign-off run on every check in both modes, then the project's own
+# checks on the final layout. The checks run even when the sign-off run
+# fails, and the target fails if either does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: final views
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

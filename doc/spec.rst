@@ -424,10 +424,13 @@ encoder pauses before beat 15. That path has about 100 ps of logic after the
 The core is sized from the synthesized area (cells and macros) at 52%
 starting utilization, 1.3 times as tall as wide, in whole sites and row
 pairs. The die adds ten rows east and west and the whole number of rows
-north and south that keeps it 1.3 times as tall as wide. The first
-synthesis (4,293 um2 of cells, 1,920 um2 of macros) gives a core of 95.850
-by 124.740 um and a die of 101.250 by 131.760 um, so the block is smaller
-than the plan's 111 by 145 um estimate.
+north and south that keeps it 1.3 times as tall as wide. The synthesis of
+the frozen RTL (section 11) gives 4,253.4 um2 of cells and 1,919.5 um2 of
+macros, and so a core of 95.580 by 124.200 um (height over width 1.2994)
+at (2.700, 3.510) and a die of 100.980 by 131.220 um (1.2995), from
+`make outline-check` on the floorplan of that RTL. These two outlines are
+the figures offered for the limits. The block is smaller than the plan's
+111 by 145 um estimate.
 
 8.2 Placement
 -------------
@@ -471,6 +474,19 @@ An ICGx1 meets 35 ps only up to about six clock pins, so banks above about
 The targets are an insertion delay of 350 ps or less and a skew of 80 ps or
 less at every corner.
 
+The tree is built in four steps (flow/cts.tcl and flow/clock_slew.tcl).
+The macros' clock pins are taken off the clock nets, so that the builder
+does not give them a tree of their own. The builder then makes an H-tree of
+SLVT buffers for each clock and for each gated clock, and balances the
+gated branches against the free ones with delay buffers. A strong buffer goes
+in at each clock port, and each macro clock pin gets a BUFx24 of its own fed
+from the register leaf buffer nearest to it. Last, every clock net over a
+25 ps slew target at SS first gets a BUFx24 driver, and if that is not
+enough its driver is copied: the loads are cut into two or four groups by
+place, each with a BUFx16f fed from the driver's own input, so that no
+branch gains a level and the skew between branches holds. The repair runs
+again at the start of the stage after the tree, in a session of its own.
+
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
 straps for the SoC connection. The macros join it by M5 straps over their
 M4 pins. Signals stay on M1 to M7. The block is fed at the SoC's bumps, 50
@@ -483,9 +499,16 @@ mW for each macro at full activity (an estimate).
 
 The reference model (model/harq_model.py) implements sections 2, 4 and 5
 and the interface document at transaction level. The testbench is written
-from this specification and the interface document by someone other than
-the RTL's author. Two Murphi models (formal/) check the protocol (two
+from this specification and the interface document, not from the RTL. Two Murphi models (formal/) check the protocol (two
 processes, retries up to RV3, lost and late messages) and the combine
 pipeline with its forwarding and row-valid map. Their counterexamples
 become testbench runs. Scan shift is simulated through every chain, and a
 four-state simulation shows no control output unknown after reset.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit cced4de, the last commit that changed rtl/,
+which the first full pass of the layout was built from. From then on a
+change to rtl/ needs a reason from a report, a review finding or a failing
+test, and the commit that makes it names that reason.

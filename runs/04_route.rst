@@ -57,3 +57,35 @@ Not run on this layout: the sign-off command, the project's clock check on
 extracted parasitics, the layer report, IR drop, GDS, DRC and LVS. Because
 the RTL has changed since (cced4de), this layout is a trial of the flow,
 not the design to sign off.
+
+Later probe of this layout
+==========================
+
+In the session of 2026-12-26 the flow's finish, GDS and view stages
+(flow/finish.tcl, flow/gds.py, flow/views.tcl) were run on this routed
+database, to try them before the layout of the current RTL. The following
+was then run on the result, with the sign-off configuration's files pointed
+at it (a copy outside the repository):
+
+- `signoff run --only placement,macros,grid,routing,antenna,drc,lvs`:
+  placement, grid, macros, LVS, DRC and routing passed; antenna is not
+  applicable on ASAP7. DRC ran on 36 of the die's 154 windows.
+- `signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir`:
+  slack, corners, parasitics, constrained, exceptions and sdc passed.
+  Clocks failed on port skew: a port register of the decoder feed
+  (dec_data[358]) was clocked 69.6 ps after the mean of 271.5 ps at SS,
+  against 50 ps allowed, the same register that had three split buffers in
+  its clock path (below). Electrical failed: 105 pins over
+  60 ps at SS, most of them data nets of lane_rotator and the two leaf
+  buffers of soft-buffer macro 0 (75.8 ps). Power and IR stopped, since this
+  netlist predates the feedback NDI ports.
+- The project's clock check on the extracted layout at SS in func: 373 ps
+  insertion and 116 ps skew, both over. The latest register had three split
+  buffers of the slew repair in its clock path, which is why the repair now
+  copies drivers instead (commit e5b0bae).
+- The layer report: 96 trunk nets off M6 and M7, which is why the route
+  stage now lifts the guides of trunk nets into clock gates.
+- Scan shift through all 16 chains (5,243 flops) passed on this netlist, as
+  did the four-state simulation of the netlist and the SLVT share (11.24%).
+  The outline check was not judged, since it compared this layout with the
+  floorplan of the current RTL.

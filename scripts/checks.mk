@@ -48,7 +48,7 @@ endef
         outline-check scan-sim-selftest four-state-selftest clock-check-selftest layer-report-selftest \
         slvt-share-selftest outline-check-selftest
 
-checks: scan-sim four-state clock-check layer-report slvt-share outline-check
+checks: scan-sim four-state four-state-netlist clock-check layer-report slvt-share outline-check
 
 checks-selftest: scan-sim-selftest four-state-selftest clock-check-selftest layer-report-selftest \
                  slvt-share-selftest outline-check-selftest

@@ -152,7 +152,48 @@ proc clone_driver {driver} {
   }
 }
 
+# The trunk from a clock port's buffer to the root of its tree gets one
+# repeater, halfway to the centre of the loads. Every register of the clock
+# passes it, so it adds the same delay to each branch.
+proc repeat_trunk {driver} {
+  set block [ord::get_db_block]
+  set net [output_net $driver]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $iterm
+    }
+  }
+  lassign [center [$driver getBBox]] driver_x driver_y
+  regexp {_ASAP7_75t_\w+$} [[$driver getMaster] getName] suffix
+  set name "[$driver getName]_trunk"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24$suffix] $name]
+  $buffer setLocation [expr {($driver_x + $sum_x / [llength $loads]) / 2}] \
+    [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block "${name}_net"]
+  $trunk setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $trunk
+}
+
+# Within one session, the estimate did not always take in the loads that
+# the pass before had added to a feeding net: the root net of the register
+# tree read 18.7 ps in each later pass and 51.9 ps in a new session. The
+# timing graph is therefore invalidated at the start of each pass, after
+# which the same passes mended it.
 for {set pass 1} {$pass <= $::clock_slew_passes} {incr pass} {
+  sta::network_changed
+  sta::delays_invalid
   estimate_parasitics -placement
   set failing {}
   foreach driver [clock_drivers] {
@@ -168,20 +209,34 @@ for {set pass 1} {$pass <= $::clock_slew_passes} {incr pass} {
       incr upsized
     }
   }
+  sta::delays_invalid
   estimate_parasitics -placement
   set cloned 0
+  set repeated 0
+  set block [ord::get_db_block]
   foreach driver $failing {
     set net [output_net $driver]
     # A port buffer is not cloned, since a copy would hang on the port's
-    # own net, whose driver is outside the block.
+    # own net, whose driver is outside the block: its trunk gets a
+    # repeater instead.
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
     set feed [[$driver findITerm A] getNet]
-    if {[string match BUF* [[$driver getMaster] getName]] && [worst_slew $net] > $slew_target \
-        && [llength [$net getITerms]] > 2 && [llength [$feed getBTerms]] == 0} {
+    if {[worst_slew $net] <= $slew_target} {
+      continue
+    }
+    if {[llength [$feed getBTerms]] > 0} {
+      if {[$block findInst "[$driver getName]_trunk"] eq "NULL"} {
+        repeat_trunk $driver
+        incr repeated
+      }
+    } elseif {[llength [$net getITerms]] > 2} {
       clone_driver $driver
       incr cloned
     }
   }
-  puts "cts: slew pass $pass, [llength $failing] nets over $slew_target ps, $upsized drivers upsized, $cloned drivers cloned"
+  puts "cts: slew pass $pass, [llength $failing] nets over $slew_target ps, $upsized drivers upsized, $cloned drivers cloned, $repeated trunks repeated"
   detailed_placement
   if {[llength $failing] == 0} {
     break

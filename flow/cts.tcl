@@ -180,11 +180,8 @@ detailed_placement
 # Clock slew repair
 # ============================================================================
 
-# Slew repair by flow/clock_slew.tcl. In this session, the loads that one
-# pass gives a feeding net were not always seen by the next pass's
-# estimate: a net left at 54 ps here measured 54 ps in a new session,
-# which then mended it in one pass. cts_post.tcl therefore runs the repair
-# again in a session of its own.
+# Slew repair by flow/clock_slew.tcl. cts_post.tcl runs it again in a
+# session of its own, which catches what the last pass here changed.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set ::clock_slew_passes 6

@@ -2,7 +2,8 @@
 # clock_slew.tcl : clock slew repair by upsizing and cloning tree drivers
 # ============================================================================
 
-# Sourced by cts.tcl after the tree and by cts_post.tcl before the repair,
+# Sourced by cts.tcl after the tree, and by cts_post.tcl and cts_shift.tcl
+# before their repairs,
 # with the clocks propagated and placement parasitics. ::clock_slew_passes
 # sets the number of passes.
 
@@ -186,14 +187,14 @@ proc repeat_trunk {driver} {
   [$buffer findITerm Y] connect $trunk
 }
 
-# Within one session, the estimate did not always take in the loads that
-# the pass before had added to a feeding net: the root net of the register
-# tree read 18.7 ps in each later pass and 51.9 ps in a new session. The
-# timing graph is therefore invalidated at the start of each pass, after
-# which the same passes mended it.
+# Within one session, a pass did not always see the loads that the pass
+# before had added to a feeding net: the root net of the register tree read
+# 18.7 ps in each later pass and 51.9 ps in a new session. Invalidating the
+# delays did not help, and sta::network_changed mended the slews but left
+# every path unclocked. So the stages after the tree (cts_post.tcl and
+# cts_shift.tcl) run the repair again, each in a session of its own, and a
+# later session sees what the last pass of the one before changed.
 for {set pass 1} {$pass <= $::clock_slew_passes} {incr pass} {
-  sta::network_changed
-  sta::delays_invalid
   estimate_parasitics -placement
   set failing {}
   foreach driver [clock_drivers] {
@@ -209,7 +210,6 @@ for {set pass 1} {$pass <= $::clock_slew_passes} {incr pass} {
       incr upsized
     }
   }
-  sta::delays_invalid
   estimate_parasitics -placement
   set cloned 0
   set repeated 0

@@ -180,8 +180,9 @@ detailed_placement
 # Clock slew repair
 # ============================================================================
 
-# Slew repair by flow/clock_slew.tcl. cts_post.tcl runs it again in a
-# session of its own, which catches what the last pass here changed.
+# Slew repair by flow/clock_slew.tcl. cts_post.tcl and cts_shift.tcl run it
+# again, each in a session of its own, which catches what the last pass of
+# the session before changed.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set ::clock_slew_passes 6

@@ -27,7 +27,7 @@ check_constraints
 # ============================================================================
 
 # Clock nets over the slew target after the tree's own session
-set ::clock_slew_passes 3
+set ::clock_slew_passes 2
 source $script_dir/clock_slew.tcl
 
 report_timing_summary "func before repair"

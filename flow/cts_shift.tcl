@@ -30,8 +30,12 @@ unset_case_analysis [get_ports scan_en]
 check_constraints
 
 # ============================================================================
-# Repair
+# Clock slew, then repair
 # ============================================================================
+
+# Clock nets over the slew target after the session before
+set ::clock_slew_passes 2
+source $script_dir/clock_slew.tcl
 
 report_timing_summary "shift hold before repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \

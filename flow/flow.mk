@@ -3,7 +3,9 @@
 # ============================================================================
 
 FLOW_DIR     ?= build/flow
-FLOW_THREADS ?= 8
+# The recorded layout runs use 12 threads. The placer and the router give
+# the same result again only at the same count.
+FLOW_THREADS ?= 12
 FLOW_SDC     ?= flow/sdc/harq_engine.sdc
 OPENROAD     ?= openroad
 
@@ -145,7 +147,7 @@ $(FLOW_STAMPS)/cts_post.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/cts_post.tcl flow/clock_slew.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_STAMPS)/cts_shift.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/cts_shift.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/cts_shift.tcl flow/clock_slew.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(call openroad_stage,flow/cts.tcl,4_1_cts)

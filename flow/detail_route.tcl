@@ -12,6 +12,17 @@ source $::env(LONGLIFE_TCL)
 set_routing_layers -signal M2-M7 -clock $::longlife_clock_trunk_bottom-$::longlife_clock_trunk_top
 
 # ============================================================================
+# Trunk guides
+# ============================================================================
+
+# route.tcl lifted the trunk nets into clock gates. The other trunk nets
+# were left to the router's own layer choice, and on the first routed layout
+# of the current RTL 74 of 323 trunk nets had wire off M6 and M7 (one clone
+# net 55.7 um on M5), so their guides are lifted here.
+source $script_dir/lift_guides.tcl
+puts "detail_route: guides of [lift_trunk_guides others] further trunk nets lifted to M6 and M7"
+
+# ============================================================================
 # Detailed route
 # ============================================================================
 

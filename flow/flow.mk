@@ -168,7 +168,7 @@ $(FLOW_STAMPS)/route.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/route.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
-	$(call content_stamp,flow/detail_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
+	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/corners.tcl $(LONGLIFE_TCL),)
 
 $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/eco.tcl $(BACKEND_INPUTS),)

@@ -80,6 +80,11 @@ foreach net [$block getNets] {
 puts "eco: wires of $dropped nets dropped"
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+
+# The new guides of the clock trunk nets are lifted onto M6 and M7, as
+# route.tcl and detail_route.tcl do for the first route.
+source $script_dir/lift_guides.tcl
+puts "eco: guides of [lift_trunk_guides gates] trunk nets into clock gates and [lift_trunk_guides others] other trunk nets lifted"
 detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -97,3 +102,5 @@ write_spef $flow_dir/5_3_eco_after.spef
 read_spef -corner slow $flow_dir/5_3_eco_after.spef
 read_spef -corner fast $flow_dir/5_3_eco_after.spef
 report_timing_summary "func routed after eco"
+tee -variable electrical_after {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "eco: [regexp -all {VIOLATED} $electrical_after] slew, capacitance or fanout violations after the new route"

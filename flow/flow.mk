@@ -171,7 +171,7 @@ $(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
 	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/corners.tcl $(LONGLIFE_TCL),)
 
 $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/eco.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/eco.tcl flow/lift_guides.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(call openroad_stage,flow/route.tcl,5_1_grt)

@@ -5,3 +5,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 03_clock_tree,2026-12-25,f2c52e5,clock tree and repair,9.9,0.0,14.0,,,8296,RTL of 27887b2; insertion 351.9 ps and skew 96.5 ps at SS on estimates; 1953 hold buffers
 04_route,2026-12-25,f2c52e5,detailed route,16.3,0.0,8.9,0,0,8365,RTL of 27887b2; OpenRCX extraction; global route without overflow; 250355 um of wire
 05_grt_current_rtl,2026-12-26,5f086c2,global route,-1.2,-2.4,14.7,0,,,current RTL with per-pin tie cells; after CTS repair +14.7 ps setup at SS and +13.8 ps hold at FF; after global-route repair -1.2 ps setup at SS on global-route parasitics; detailed route not run in this session
+06_first_full_pass,2026-12-26,e5b0bae,sign-off (ECO left out),27.8,0.0,4.7,0,0,6635,RTL of cced4de; signoff: all checks pass but electrical (133 slews over 60 ps at SS) and record; own clock check 294 ps insertion 79.7 ps skew 54 ps slew (over); 74 trunk nets off M6/M7; IR VSS 2.93%

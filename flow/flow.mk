@@ -3,9 +3,15 @@
 # ============================================================================
 
 FLOW_DIR     ?= build/flow
-# The recorded layout runs use 12 threads. The placer and the router give
-# the same result again only at the same count.
-FLOW_THREADS ?= 12
+# Thread counts. The placer, the tree repair and the router give the same
+# result again only at the same count, so each stage group is pinned to
+# the count of the recorded run: synthesis to placement at 8, the tree
+# stages at 4, routing and everything after at 12. FLOW_THREADS serves the
+# reports and checks, where the count changes nothing.
+PLACE_THREADS ?= 8
+CTS_THREADS   ?= 4
+ROUTE_THREADS ?= 12
+FLOW_THREADS  ?= 12
 FLOW_SDC     ?= flow/sdc/harq_engine.sdc
 OPENROAD     ?= openroad
 
@@ -28,13 +34,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# Each stage runs in its own openroad process with a log and a time record.
+# Each stage runs in its own openroad process with a log and a time record:
+# $(1) script, $(2) log name, $(3) threads.
 define openroad_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "openroad $(1) > $(FLOW_LOGS)/$(2).log"
 	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) LONGLIFE_TCL=$(LONGLIFE_TCL) \
 	  /usr/bin/time -f '$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/$(2).time \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(3) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 	@cat $(FLOW_LOGS)/$(2).time
 endef
@@ -55,7 +62,7 @@ ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 RTL_FILES='$(FLOW_RTL)' \
                 FLOW_SDC=$(FLOW_SDC) \
                 DONT_USE_CELLS='$(ORFS_DONT_USE)' \
-                NUM_CORES=$(FLOW_THREADS) \
+                NUM_CORES=$(PLACE_THREADS) \
                 TMPDIR=/tmp
 
 # ORFS only copies the SDC during synthesis, so a change to it does not
@@ -91,13 +98,13 @@ $(FLOW_STAMPS)/pdn.sha: FORCE
 	$(call content_stamp,flow/pdn.tcl flow/supplies.tcl flow/libraries.tcl flow/optimization.tcl,)
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_STAMPS)/floorplan.sha
-	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan,$(PLACE_THREADS))
 
 $(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_STAMPS)/scan_swap.sha
-	$(call openroad_stage,flow/scan_swap.tcl,2_2_scan_swap)
+	$(call openroad_stage,flow/scan_swap.tcl,2_2_scan_swap,$(PLACE_THREADS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_2_scan_swap.odb $(FLOW_STAMPS)/pdn.sha
-	$(call openroad_stage,flow/pdn.tcl,2_3_pdn)
+	$(call openroad_stage,flow/pdn.tcl,2_3_pdn,$(PLACE_THREADS))
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -119,10 +126,10 @@ $(FLOW_STAMPS)/place.sha: FORCE $(LONGLIFE_SDC)
 	$(call content_stamp,flow/place.tcl $(FLOW_TIMING_INPUTS),)
 
 $(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_STAMPS)/global_place.sha
-	$(call openroad_stage,flow/global_place.tcl,3_1_global_place)
+	$(call openroad_stage,flow/global_place.tcl,3_1_global_place,$(PLACE_THREADS))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_STAMPS)/place.sha
-	$(call openroad_stage,flow/place.tcl,3_3_place)
+	$(call openroad_stage,flow/place.tcl,3_3_place,$(PLACE_THREADS))
 
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place_func.txt $(FLOW_DIR)/3_place_shift.txt
 
@@ -150,13 +157,13 @@ $(FLOW_STAMPS)/cts_shift.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/cts_shift.tcl flow/clock_slew.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_STAMPS)/cts.sha
-	$(call openroad_stage,flow/cts.tcl,4_1_cts)
+	$(call openroad_stage,flow/cts.tcl,4_1_cts,$(CTS_THREADS))
 
 $(FLOW_DIR)/4_2_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_STAMPS)/cts_post.sha
-	$(call openroad_stage,flow/cts_post.tcl,4_2_repair)
+	$(call openroad_stage,flow/cts_post.tcl,4_2_repair,$(CTS_THREADS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_repair.odb $(FLOW_STAMPS)/cts_shift.sha
-	$(call openroad_stage,flow/cts_shift.tcl,4_3_shift)
+	$(call openroad_stage,flow/cts_shift.tcl,4_3_shift,$(CTS_THREADS))
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -174,13 +181,13 @@ $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/eco.tcl flow/lift_guides.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
-	$(call openroad_stage,flow/route.tcl,5_1_grt)
+	$(call openroad_stage,flow/route.tcl,5_1_grt,$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
-	$(call openroad_stage,flow/detail_route.tcl,5_2_route)
+	$(call openroad_stage,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
-	$(call openroad_stage,flow/eco.tcl,5_3_eco)
+	$(call openroad_stage,flow/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
 route: $(FLOW_DIR)/5_2_route.odb
 
@@ -197,7 +204,7 @@ $(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
 
 $(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/finish.sha
-	$(call openroad_stage,flow/finish.tcl,6_finish)
+	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
@@ -219,7 +226,7 @@ define view_session
 	@echo "openroad flow/views.tcl ($(1) $(2)) > $(FLOW_LOGS)/7_views_$(1)_$(2).log"
 	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
 	  /usr/bin/time -f '7_views_$(1)_$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/7_views_$(1)_$(2).time \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_LOGS)/7_views_$(1)_$(2).log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/views.tcl > $(FLOW_LOGS)/7_views_$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/7_views_$(1)_$(2).log; exit 1; }
 endef
 

@@ -19,14 +19,14 @@ document, and the internal design in the specification.
 ==================
 
 The following table gives the outline as built by the floorplan stage from
-the first synthesis.
+the synthesis of the frozen RTL (`make outline-check`, run 06).
 
-====  ====================  =====
+====  ====================  ======
 Item  Size                  Ratio
-====  ====================  =====
-Die   101.250 x 131.760 um  1.301
-Core  95.850 x 124.740 um   1.301
-====  ====================  =====
+====  ====================  ======
+Die   100.980 x 131.220 um  1.2995
+Core  95.580 x 124.200 um   1.2994
+====  ====================  ======
 
 Pins are on the edges that the following table gives, in an order written
 by the project (flow/pins.tcl) to follow the data flow. The east and west
@@ -84,3 +84,30 @@ holds both resets inactive, and scan_en drives every clock gate's test
 enable. SDFH scan flops have only an inverting output, so each chain inverts
 once for every flop, and build/flow/scan_chains.txt gives each chain's
 length and order.
+
+6 Hand-off views
+================
+
+`make` (or `make views`) builds the following files under build/flow/. They
+are built, not committed.
+
+=========================================  ====================================================
+File                                       Contents
+=========================================  ====================================================
+6_final.gds                                Layout, streamed with the platform's layer map; the
+                                           fakeregfile macros are empty cells (the kit has no
+                                           layout for them)
+6_final.v                                  Final netlist, without tap, fill and decap cells
+6_final.spef                               OpenRCX extraction; ASAP7 has one rule set, which
+                                           serves both corners
+views/harq_engine.lef                      Abstract, with the occupied layers blocked
+views/harq_engine_slow.lib                 Timing model at SS, written in a session with only
+                                           the slow Liberty loaded
+views/harq_engine_fast.lib                 Timing model at FF, in a session of its own
+views/harq_engine_func.sdc                 Constraints of the func mode, without input drivers
+views/harq_engine_shift.sdc                Constraints of the shift mode, without input drivers
+=========================================  ====================================================
+
+The timing models are written with no driving cell on the inputs, since
+write_timing_model would count one into every arc and the SoC level brings
+its own drivers.

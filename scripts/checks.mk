@@ -14,7 +14,7 @@ CHECK_SDC     ?= flow/sdc/harq_engine.sdc
 DESIGN_JSON   ?= design.json
 CHECK_THREADS ?= 4
 CLOCK_MODES   ?= func shift
-CLOCK_CORNERS ?= SS FF
+CLOCK_CORNERS ?= SS TT FF
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 

@@ -27,8 +27,8 @@ set spef    [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$mode ni {func shift}} {
   fail "CHECK_MODE is func or shift, not $mode"
 }
-if {$corner ni {SS FF}} {
-  fail "CHECK_CORNER is SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  fail "CHECK_CORNER is SS, TT or FF, not $corner"
 }
 foreach path [list $db_path $sdc] {
   if {![file readable $path]} {

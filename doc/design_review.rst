@@ -51,15 +51,16 @@ DR-10  minor     A core reset alone restored the configuration defaults.  Config
                                                                           beat is taken.
 DR-11  minor     A core reset in mid-codeword misaligned the encoder      enc_beat on the encoder interface; a beat out of    test=core_reset; test=transmit
                  stream.                                                  sequence aborts the codeword and is counted.
-DR-12  minor     An ICGx1 meets 35 ps only up to about six clock pins,    Banks above about 30 flops use the strong ICG, and  The project's clock-tree script after the
-                 and a gate with a buffer behind it leaves the            every macro clock pin gets its own leaf buffer.     clock tree (not yet run)
-                 insertion delay near 335 ps.
+DR-12  minor     An ICGx1 meets 35 ps only up to about six clock pins,    Banks above about 30 flops use the strong ICG, and  The project's clock check on the final
+                 and a gate with a buffer behind it leaves the            every macro clock pin gets its own leaf buffer.     layout (run 07): skew 68 ps, insertion
+                 insertion delay near 335 ps.                                                                                 299 ps; 5 pins over 35 ps, listed
 DR-13  minor     replay_feed was under-counted at 2,000 flops.            The read-data register is gone (DR-1).              Cell count per unit of the first synthesis
 =====  ========  =======================================================  ==================================================  ==========================================
 
 The first review did not recompute the IR drop or the SLVT share, because
 the plan gave no strap pitch and no Vt mix. Both are measured by the first
-full pass.
+full pass: run 07 gave a static drop of 1.69% on VDD and 2.93% on VSS
+(limit 3%), and an SLVT share of 11.61% (limit 32%).
 
 1.2 Second review
 -----------------

@@ -91,3 +91,12 @@ FIFO entries (42 to 51 ps). Of the 66 trunk nets off M6 and M7, 46 have
 less than 4 um of wire off those layers and the worst has 12 um. The lift
 leaves the guides of each pin's gcell on their own layers, which is where
 that wire is expected; this was not checked net by net.
+
+Own checks on broken copies
+===========================
+
+`make -k checks-selftest` on this layout: each own check failed its broken
+copy, as it must (scan chain 3 cut and one flop held out of shift; reset
+synchronizers that never assert; a core_clk buffer with 40 loads turned to
+BUFx2; a trunk net rerouted on M3 and a signal net on M8; LVT cells swapped
+to SLVT up to 40%; a core cut by a tenth).

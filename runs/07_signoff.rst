@@ -100,3 +100,25 @@ copy, as it must (scan chain 3 cut and one flop held out of shift; reset
 synchronizers that never assert; a core_clk buffer with 40 loads turned to
 BUFx2; a trunk net rerouted on M3 and a signal net on M8; LVT cells swapped
 to SLVT up to 40%; a core cut by a tenth).
+
+Incremental ECO tried on this route
+===================================
+
+flow/eco_incr.tcl (commit of this session, not a stage of flow.mk) was run
+by hand at 12 threads on this run's ECO database and its extraction. It
+found the same -18.2 ps of setup at SS, repaired 83 slew and 4 setup
+misses with 75 buffers and 23 resized cells, added 220 hold buffers for
+the 15 ps margin, and changed 617 nets. Each detailed route of the changed
+nets then stopped in its second optimization iteration with DRT-1231 on a
+scan input pin whose net the repair had not touched:
+
+.. code-block:: text
+
+   eco_incr: 617 nets changed, their wires dropped
+   [ERROR DRT-1231] Pin u_proc_ctrl/slot_nack\[1\]$_SDFFE_PP0P_/SI does not have access point
+   eco_incr: route attempt 1 stopped with DRT-1231, wires of 1 more nets dropped
+   [ERROR DRT-1231] Pin u_rx_datapath/u_lane_rotator/add_beat\[341\]$_DFF_P_/SI does not have access point
+   eco_incr: route attempt 2 stopped with DRT-1231, wires of 1 more nets dropped
+
+The run was stopped there, before its third attempt, to leave time for the
+records. It gave no layout, and run 07 stays the layout of record.

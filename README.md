@@ -21,7 +21,9 @@ figures except two, which stand in signoff/pending: setup misses 1.0 GHz
 at SS by 18.2 ps on two endpoints, and 107 data pins are over the 60 ps
 transition limit at SS. Two of the project's own checks fail too: five
 clock-tree pins are over 35 ps, and 66 clock trunk nets keep some wire off
-M6 and M7. The RTL is frozen at commit cced4de.
+M6 and M7. The RTL is frozen at commit cced4de. An incremental ECO for the
+setup and slew misses (flow/eco_incr.tcl, not yet a stage of the flow)
+stopped in detailed routing on this session's two tries (runs/07_signoff).
 
 ## Targets and results
 

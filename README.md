@@ -23,13 +23,13 @@ transition limit at SS. Two of the project's own checks fail too: five
 clock-tree pins are over 35 ps, and 66 clock trunk nets keep some wire off
 M6 and M7. The RTL is frozen at commit cced4de. An incremental ECO for the
 setup and slew misses (flow/eco_incr.tcl, not yet a stage of the flow)
-stopped in detailed routing on this session's two tries (runs/07_signoff).
+stopped in detailed routing on both tries of 2026-12-26 (runs/07_signoff).
 
 ## Targets and results
 
 The following table gives each target against the measured figure and the
 run that gave it. runs/ holds the record of each run; run 07 used the
-flow as of commit dddd962.
+flow scripts as of commit dddd962.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

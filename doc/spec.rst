@@ -484,8 +484,10 @@ from the register leaf buffer nearest to it. Last, every clock net over a
 25 ps slew target at SS first gets a BUFx24 driver, and if that is not
 enough its driver is copied: the loads are cut into two or four groups by
 place, each with a BUFx16f fed from the driver's own input, so that no
-branch gains a level and the skew between branches holds. The repair runs
-again at the start of the stage after the tree, in a session of its own.
+branch gains a level and the skew between branches holds. The net from a
+clock port's buffer gets one repeater instead, which every register of the
+clock passes. The repair runs again at the start of each of the two stages
+after the tree, in a session of its own.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
 straps for the SoC connection. The macros join it by M5 straps over their

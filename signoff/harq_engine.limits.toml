@@ -130,3 +130,10 @@ min    = 1000
 [[goal]]
 figure = "bench_tx_beats_per_kcycle"          # modulator stream
 min    = 1000
+
+# Outline fixed at RTL freeze: core 95.580 x 124.200 um, die 100.980 x 131.220 um,
+# from 52% starting utilization with the height 1.3 times the width
+[[goal]]
+figure = "die_area_um2"
+min    = 13250.0
+max    = 13251.0

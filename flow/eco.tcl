@@ -1,10 +1,9 @@
 # ============================================================================
-# eco.tcl : last repairs on the routed database and a new route
+# eco.tcl : last repairs on the routed database, rerouting changed nets
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
 set script_dir [file dirname [info script]]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 read_db $flow_dir/5_2_route.odb
 source $script_dir/corners.tcl
@@ -15,24 +14,22 @@ source $::env(LONGLIFE_TCL)
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock $::longlife_clock_trunk_bottom-$::longlife_clock_trunk_top
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # ============================================================================
 # Extracted timing
 # ============================================================================
 
-# Both corners read the one extraction, as sign-off does on ASAP7.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_before.spef
-read_spef -corner slow $flow_dir/5_3_eco_before.spef
-read_spef -corner fast $flow_dir/5_3_eco_before.spef
-
+# Both corners read the one extraction, as sign-off does on ASAP7, with the
+# same slew limit from the long-life set-up.
+read_spef -corner slow $flow_dir/5_2_route.spef
+read_spef -corner fast $flow_dir/5_2_route.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $script_dir/constraints.tcl
 report_timing_summary "func routed"
 
-# Setup and hold misses, and slew, capacitance and fanout misses
 set misses 0
 foreach corner {slow fast} {
   if {[sta::worst_slack -corner $corner -max] < 0.0 || [sta::worst_slack -corner $corner -min] < 0.0} {
@@ -40,12 +37,10 @@ foreach corner {slow fast} {
   }
 }
 tee -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-if {[string match *VIOLATED* $electrical]} {
-  incr misses
-}
+set electrical_misses [regexp -all {VIOLATED} $electrical]
+puts "eco: $electrical_misses slew, capacitance or fanout violations on the route"
+incr misses $electrical_misses
 
-# The extraction drops the router's patches from this session's database,
-# so a clean run keeps the routed file as it is.
 if {$misses == 0} {
   puts "eco: nothing to repair"
   file copy -force $flow_dir/5_2_route.odb $flow_dir/5_3_eco.odb
@@ -56,35 +51,66 @@ if {$misses == 0} {
 # Repair
 # ============================================================================
 
-repair_design
+# Each net is fingerprinted by its pins and their places, so that the wires
+# of every net that the repair changes or moves are dropped afterwards.
+proc net_prints {} {
+  set prints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set prints [$net getName] [lsort $pins]
+  }
+  return $prints
+}
+
+set before [net_prints]
+set masters [instance_masters]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
-detailed_placement
+
+# The first incremental route of the flow stopped with DRT-1231 on scan
+# inputs of cells that the repair had not touched, beside new cells that
+# the legalizer had put against them. A new or resized cell keeps one site
+# clear on each side, so the pin access of its neighbours stays as routed.
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  }
+}
+puts "eco: [llength $new_cells] new or resized cells"
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
+puts "eco: [legalize_repair $masters] cells locked while the repair was legalized"
 check_placement -verbose
 
 # ============================================================================
-# Route again
+# Route the changed nets
 # ============================================================================
 
-# An incremental route on a database read from file rerouted every net
-# over the old wires and ended with over a million violations. Every
-# signal wire is dropped and the block is routed again from new guides.
-set dropped 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
+set changed 0
+set after [net_prints]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
   }
 }
-puts "eco: wires of $dropped nets dropped"
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-
-# The new guides of the clock trunk nets are lifted onto M6 and M7, as
-# route.tcl and detail_route.tcl do for the first route.
-source $script_dir/lift_guides.tcl
-puts "eco: guides of [lift_trunk_guides gates] trunk nets into clock gates and [lift_trunk_guides others] other trunk nets lifted"
+puts "eco: $changed nets changed, their wires dropped"
+global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -92,15 +118,3 @@ if {![design_is_routed]} {
 global_connect
 check_supply_pins
 write_db $flow_dir/5_3_eco.odb
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_after.spef
-read_spef -corner slow $flow_dir/5_3_eco_after.spef
-read_spef -corner fast $flow_dir/5_3_eco_after.spef
-report_timing_summary "func routed after eco"
-tee -variable electrical_after {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-puts "eco: [regexp -all {VIOLATED} $electrical_after] slew, capacitance or fanout violations after the new route"

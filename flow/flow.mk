@@ -177,8 +177,11 @@ $(FLOW_STAMPS)/route.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 $(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
 	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/corners.tcl $(LONGLIFE_TCL),)
 
+$(FLOW_STAMPS)/extract.sha: FORCE
+	$(call content_stamp,flow/extract.tcl,)
+
 $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/eco.tcl flow/lift_guides.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/eco.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(call openroad_stage,flow/route.tcl,5_1_grt,$(ROUTE_THREADS))
@@ -186,7 +189,10 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/extract.sha
+	$(call openroad_stage,flow/extract.tcl,5_2_extract,$(ROUTE_THREADS))
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(FLOW_STAMPS)/eco.sha
 	$(call openroad_stage,flow/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
 route: $(FLOW_DIR)/5_2_route.odb

@@ -22,3 +22,33 @@ proc report_timing_summary {label} {
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
 }
+
+# ---------------------------------------------------------------- legalizing
+# Masters of every instance, taken before a repair
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes the cells that a repair added or resized, with every other
+# placed cell locked. Clock buffers and registers then keep their places,
+# so an incremental global route leaves the clock nets as they were.
+proc legalize_repair {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}

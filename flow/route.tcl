@@ -27,7 +27,13 @@ check_constraints
 # pins and rails, and M8 and M9 the supply straps.
 set trunk_layers "$::longlife_clock_trunk_bottom-$::longlife_clock_trunk_top"
 set_routing_layers -signal M2-M7 -clock $trunk_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# M6 and M7 are the only layers over the macros and the only clock trunk
+# layers, and their straps already take 32% of them. At 0.25 more, two
+# trunk nets went round the east macro column (125 um of guide for 20 um
+# of pins), which gave 75 ps of clock slew at SS on the routed tree.
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # The run fails with overflow left after its congestion iterations, so a
 # placement that does not route stops here.
@@ -44,23 +50,26 @@ estimate_parasitics -global_routing
 report_timing_summary "func global route"
 
 # Routed nets came out up to 15 ps over the 60 ps limit without a margin.
+# Only new and resized cells move when a repair is legalized, so the
+# incremental route changes their nets alone. In run 07 the legalizer also
+# moved clock buffers, the incremental route gave their nets signal layers,
+# and the full route after the hold repair left -13.6 ps at FF on about
+# 700 endpoints.
+set masters [instance_masters]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+puts "route: [legalize_repair $masters] cells locked while the slew repair was legalized"
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
+report_timing_summary "func after slew repair"
+set masters [instance_masters]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
-detailed_placement
+puts "route: [legalize_repair $masters] cells locked while the timing repair was legalized"
 global_route -end_incremental -congestion_report_file $congestion_report
-
-# The incremental routes after the repairs gave moved clock buffers the
-# signal layers, and 96 trunk nets came out on M4 and M5. The guides for
-# detailed route come from one more full route instead.
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 
 # ============================================================================
 # Trunk guides into clock gates

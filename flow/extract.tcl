@@ -1,0 +1,13 @@
+# ============================================================================
+# extract.tcl : extraction of the detailed route for the ECO
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Extraction drops the router's patches from the session's database, so it
+# runs in a session of its own and writes no database.
+read_db $flow_dir/5_2_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_2_route.spef

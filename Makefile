@@ -41,3 +41,31 @@ signoff: final views
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- timing report
+# Timing of the final layout on its extracted parasitics with the long-life
+# derates, one openroad session for each mode and corner: setup at SS, hold
+# at FF, both at TT. It reads the final files as they stand.
+TIMING_REPORT_DIR = $(FLOW_DIR)/reports
+
+.PHONY: timing-report
+timing-report: $(LONGLIFE_SDC)
+	@for file in $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef; do \
+	  [ -r $$file ] || { echo "timing-report: cannot read $$file"; exit 1; }; \
+	done
+	@mkdir -p $(TIMING_REPORT_DIR)
+	@rm -f $(TIMING_REPORT_DIR)/timing_*.txt
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    name=timing_$${mode}_$${corner}; \
+	    echo "openroad flow/timing_report.tcl ($$mode $$corner) > $(TIMING_REPORT_DIR)/$$name.txt"; \
+	    ODB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner \
+	      REPORT=$(TIMING_REPORT_DIR)/$$name.txt FLOW_SDC=$(FLOW_SDC) LONGLIFE_SDC=$(LONGLIFE_SDC) \
+	      $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/timing_report.tcl \
+	      > $(TIMING_REPORT_DIR)/$$name.log 2>&1 \
+	      || { tail -n 20 $(TIMING_REPORT_DIR)/$$name.log; exit 1; }; \
+	  done; \
+	done
+	@for report in $(TIMING_REPORT_DIR)/timing_{func,shift}_{SS,TT,FF}.txt; do \
+	  sed -n '1,/^$$/p' $$report; \
+	done | tee $(TIMING_REPORT_DIR)/timing_summary.txt

@@ -50,7 +50,7 @@ endef
 
 checks: scan-sim four-state four-state-netlist clock-check layer-report slvt-share outline-check
 
-checks-selftest: scan-sim-selftest four-state-selftest clock-check-selftest layer-report-selftest \
+checks-selftest: scan-sim-selftest four-state-selftest clock-check-selftest layer-report-selftest longlife-selftest \
                  slvt-share-selftest outline-check-selftest
 
 # ============================================================================
@@ -199,3 +199,49 @@ outline-check-selftest:
 	@CHECK_FLOORPLAN_DB=$(SELFTEST_DIR)/outline.odb CHECK_FINAL_DB= \
 	  $(CHECK_OPENROAD) scripts/outline_check.tcl > $(SELFTEST_DIR)/outline.log 2>&1; status=$$?; \
 	$(call expect_failure,outline-check,$(SELFTEST_DIR)/outline.log,is more than 1% from 1.30)
+
+# ============================================================================
+# Long-life set-up
+# ============================================================================
+
+# The set-up must run on the installed kit and stop on a kit or a setting
+# that it would loosen. One kit copy has a 50 ps transition limit in a
+# slow-corner library, another a late derate of 1.2 in derate.tcl, and a
+# copy of the script ages by 0.98. A stopped run leaves no output.
+LONGLIFE_SELFTEST = $(SELFTEST_DIR)/longlife
+LONGLIFE_TIGHT    = asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+define longlife_kit_copy
+	rm -rf $(1) && mkdir -p $(1)/lib/NLDM && \
+	  ln -s $(abspath $(LONGLIFE_KIT))/config.mk $(abspath $(LONGLIFE_KIT))/lef $(1)/ && \
+	  ln -s $(abspath $(LONGLIFE_KIT))/lib/NLDM/* $(1)/lib/NLDM/
+endef
+
+# $(1) case, $(2) script, $(3) kit, $(4) fixed string that the failure must show
+define longlife_expect_failure
+	@tclsh $(2) $(3) $(LONGLIFE_SELFTEST)/$(1)_out > $(LONGLIFE_SELFTEST)/$(1).log 2>&1; status=$$?; \
+	$(call expect_failure,longlife,$(LONGLIFE_SELFTEST)/$(1).log,$(4))
+	@if ls $(LONGLIFE_SELFTEST)/$(1)_out/longlife.* > /dev/null 2>&1; then \
+	  echo "longlife selftest: the stopped run left output in $(LONGLIFE_SELFTEST)/$(1)_out"; exit 1; \
+	fi
+endef
+
+.PHONY: longlife-selftest
+longlife-selftest:
+	@mkdir -p $(LONGLIFE_SELFTEST)
+	@tclsh flow/longlife/longlife.tcl $(LONGLIFE_KIT) $(LONGLIFE_SELFTEST)/kit_out > $(LONGLIFE_SELFTEST)/kit.log 2>&1 \
+	  || { cat $(LONGLIFE_SELFTEST)/kit.log; echo "longlife selftest: the set-up fails on the installed kit"; exit 1; }
+	@$(call longlife_kit_copy,$(LONGLIFE_SELFTEST)/tight_kit)
+	@rm $(LONGLIFE_SELFTEST)/tight_kit/lib/NLDM/$(LONGLIFE_TIGHT)
+	@sed 's/default_max_transition : 320;/default_max_transition : 50;/' $(LONGLIFE_KIT)/lib/NLDM/$(LONGLIFE_TIGHT) \
+	  > $(LONGLIFE_SELFTEST)/tight_kit/lib/NLDM/$(LONGLIFE_TIGHT)
+	@grep -q 'default_max_transition : 50;' $(LONGLIFE_SELFTEST)/tight_kit/lib/NLDM/$(LONGLIFE_TIGHT) \
+	  || { echo "longlife selftest: $(LONGLIFE_TIGHT) has no default_max_transition of 320 to change"; exit 1; }
+	$(call longlife_expect_failure,tight,flow/longlife/longlife.tcl,$(LONGLIFE_SELFTEST)/tight_kit,looser than 50.0 ps in $(LONGLIFE_TIGHT))
+	@$(call longlife_kit_copy,$(LONGLIFE_SELFTEST)/derate_kit)
+	@echo 'set_timing_derate -late 1.2' > $(LONGLIFE_SELFTEST)/derate_kit/derate.tcl
+	$(call longlife_expect_failure,derate,flow/longlife/longlife.tcl,$(LONGLIFE_SELFTEST)/derate_kit,looser than the kit's 1.2)
+	@sed 's/^set aging  *1\.05$$/set aging     0.98/' flow/longlife/longlife.tcl > $(LONGLIFE_SELFTEST)/aging.tcl
+	@grep -q '^set aging     0.98$$' $(LONGLIFE_SELFTEST)/aging.tcl \
+	  || { echo "longlife selftest: flow/longlife/longlife.tcl has no 'set aging 1.05' line to change"; exit 1; }
+	$(call longlife_expect_failure,aging,$(LONGLIFE_SELFTEST)/aging.tcl,$(LONGLIFE_KIT),aging derate 0.98 is below 1)

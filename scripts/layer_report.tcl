@@ -253,23 +253,28 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
-file mkdir [file dirname $report_path]
-set report [open $report_path w]
-puts $report [format "%-48s %-5s %-8s %5s %5s %10s %s" net level clock pins cells off_um \
-  [join [lmap layer $routing_layers {format %7s $layer}] " "]]
-
 set trunks 0
 set off_layer {}
 set unrouted {}
 set worst_stub 0.0
 set worst_stub_net ""
+set trunk_rows {}
+set leaf_rows {}
+set width [tcl::mathfunc::max 3 {*}[lmap name [dict keys $clock_nets] {string length $name}]]
 foreach name [lsort [dict keys $clock_nets]] {
   lassign [dict get $clock_nets $name] net level sinks cells other port_name
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   set decoded [wire_layers $net $trunk_layers]
   if {$decoded eq ""} {
     lappend unrouted $name
-    puts $report [format "%-48s %-5s %-8s %5d %5d %10s unrouted" $name $level $port_name $pins $cells -]
+    set row [format "%-*s %-8s %5d %s unrouted" $width $name $port_name $pins \
+      [join [lmap layer $routing_layers {format %7s -}] " "]]
+    if {$level eq "trunk"} {
+      incr trunks
+      lappend trunk_rows $row
+    } else {
+      lappend leaf_rows $row
+    }
     continue
   }
   lassign $decoded lengths vias longest
@@ -285,26 +290,45 @@ foreach name [lsort [dict keys $clock_nets]] {
   set columns [lmap layer $routing_layers {
     format %7.2f [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
   }]
-  set verdict ""
-  if {$level eq "trunk"} {
-    incr trunks
-    set per_pin [expr {$off / $pins}]
-    if {$per_pin > $worst_stub} {
-      set worst_stub $per_pin
-      set worst_stub_net $name
-    }
-    # Lower-layer wire passes as pin access within the per-pin and the
-    # segment limit. A net between abutted cells may have nothing else.
-    if {$per_pin > $stub_limit_um || $longest > $stub_limit_um} {
-      lappend off_layer [list $name $off $longest $pins $on]
-      set verdict " OFF-LAYER"
-    } elseif {$off > 0.0} {
-      set verdict [format " stubs %.2f um over %d pins, longest %.2f um" $off $pins $longest]
-    }
+  set per_pin [expr {$off / $pins}]
+  set figures [format "%8.2f %8.2f %8.2f %8.2f" $on $off $per_pin $longest]
+  if {$level ne "trunk"} {
+    lappend leaf_rows [format "%-*s %-8s %5d %s %s" $width $name $port_name $pins [join $columns " "] $figures]
+    continue
   }
-  puts $report [format "%-48s %-5s %-8s %5d %5d %10.2f %s%s" $name $level $port_name $pins $cells $off \
-    [join $columns " "] $verdict]
+  incr trunks
+  if {$per_pin > $worst_stub} {
+    set worst_stub $per_pin
+    set worst_stub_net $name
+  }
+  # Lower-layer wire passes as pin access within the per-pin and the
+  # segment limit. A net between abutted cells may have nothing else.
+  if {$per_pin > $stub_limit_um || $longest > $stub_limit_um} {
+    lappend off_layer [list $name $off $longest $pins $on]
+    set verdict OFF
+  } else {
+    set verdict on
+  }
+  lappend trunk_rows [format "%-*s %-8s %5d %s %s  %s" $width $name $port_name $pins [join $columns " "] $figures $verdict]
 }
+
+# ---------------------------------------------------------------- per-net table
+# Lengths in um. on and off are the wire on and off the trunk layers,
+# per_pin the off-layer wire over the net's pins and longest its longest
+# off-layer segment.
+file mkdir [file dirname $report_path]
+set report [open $report_path w]
+set heading [format "%-*s %-8s %5s %s %8s %8s %8s %8s" $width net clock pins \
+  [join [lmap layer $routing_layers {format %7s $layer}] " "] on off per_pin longest]
+puts $report "Clock trunk nets: [join $trunk_layers /] only, with pin access below them of at most\
+  [format %.2f $stub_limit_um] um per pin and no segment longer than [format %.2f $stub_limit_um] um"
+puts $report "[llength $trunk_rows] trunk nets, [llength $off_layer] off [join $trunk_layers /]\n"
+puts $report "$heading  verdict"
+puts $report [join $trunk_rows \n]
+puts $report "\nClock leaf nets, not held to the trunk layers: [llength $leaf_rows]\n"
+puts $report $heading
+puts $report [join $leaf_rows \n]
+close $report
 
 # signal nets on the power layers
 set high_nets {}
@@ -324,7 +348,6 @@ foreach net [$block getNets] {
     }
   }
 }
-close $report
 
 # ============================================================================
 # Verdict

@@ -120,6 +120,13 @@ set aging     1.05
 set ocv       0.05
 set macro_ocv 0.10
 
+# Aging below 1 would shorten every delay, and the OCV would hide it in
+# the products below, so it is checked alone.
+if {$aging < 1.0} { fail "aging derate $aging is below 1, which would shorten every cell delay" }
+foreach {name value} [list ocv $ocv macro_ocv $macro_ocv] {
+    if {$value < 0.0} { fail "$name $value is negative" }
+}
+
 set cell_late   [expr {(1.0 + $ocv) * $aging}]
 set cell_early  [expr {1.0 - $ocv}]
 set net_late    [expr {1.0 + $ocv}]
@@ -139,6 +146,7 @@ set data_transition_ps  60
 set clock_transition_ps 35
 
 foreach {name value} [list data $data_transition_ps clock $clock_transition_ps] {
+    if {$value <= 0} { fail "$name transition limit $value ps is not positive" }
     if {$value > $kit_transition_ps} {
         fail "$name transition limit $value ps is looser than $kit_transition_ps ps in $kit_transition_source"
     }

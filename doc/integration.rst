@@ -10,86 +10,222 @@ harq_engine integration notes
 =======
 
 harq_engine is one flat hard block on ASAP7 with seven fakeregfile macros
-inside. The bridge SoC carries two copies, one for each optical head, and
-each copy is independent: no signal passes between them. The ports, the
-register map and the behaviour at the ports are given in the interface
-document, and the internal design in the specification.
+inside, six 128x64 macros for the soft buffer and one 64x64 macro for the
+parity store. The bridge SoC carries two copies, one for each optical head.
+Each copy has its own clocks, resets, APB window and scan chains, and no
+signal passes between the two. Both copies return the same ID
+(0x48415251), so software tells them apart by their APB address. The
+ports, the register map and the behaviour at the ports are given in the
+interface document, and the internal design in the specification.
+
+The figures below come from run 07, the last complete run, and each
+names it. The block is not signed off, and section 10 lists what is still
+open.
 
 2 Outline and pins
 ==================
 
-The following table gives the outline as built by the floorplan stage from
-the synthesis of the frozen RTL (`make outline-check`, run 06).
+The following table gives the outline, which is fixed at RTL freeze and
+was confirmed on the final layout of run 07 (`make outline-check`).
 
-====  ====================  ======
-Item  Size                  Ratio
-====  ====================  ======
-Die   100.980 x 131.220 um  1.2995
-Core  95.580 x 124.200 um   1.2994
-====  ====================  ======
+====  ====================  ============  ================
+Item  Size                  Height/width  Origin
+====  ====================  ============  ================
+Die   100.980 x 131.220 um  1.2995        (0, 0)
+Core  95.580 x 124.200 um   1.2994        (2.700, 3.510)
+====  ====================  ============  ================
 
-Pins are on the edges that the following table gives, in an order written
-by the project (flow/pins.tcl) to follow the data flow. The east and west
-edges alternate their pins between M4 and M6.
+The abstract of section 6 blocks every layer from M1 to M9 over the whole
+outline, so SoC wiring goes around the block.
 
-=====  ==================================================
-Edge   Ports
-=====  ==================================================
-west   rx\_*, tx\_*, fbi\_*, fbo\_*
-east   dec\_*, vrd\_*, enc\_*
-north  apb\_*
-south  core_clk (middle of the edge), core_rst_n, scan\_*
-=====  ==================================================
+Pins are placed by flow/pins.tcl in the order of the data flow. Every bus
+runs in bit order, bit 0 first, from south to north on the west and east
+edges and from west to east on the north and south edges. On the west and
+east edges consecutive pins alternate between M4 and M6. The following
+table gives the groups on each edge in order, with the span that each
+took in the final layout of run 07, measured along the edge from the die's
+south-west corner.
 
-3 Clocks and resets
-===================
+=====  ======================================================================  ==============  ======
+Edge   Groups in order                                                         Span (um)       Layers
+=====  ======================================================================  ==============  ======
+west   tx_data, tx_beat, tx_rv, tx_pid, tx_ndi, tx_valid, level with the       4.5 to 31.5     M4, M6
+       parity macro
+west   rx_llr, rx_weight, rx_erased, rx_ndi, rx_beat, rx_rv, rx_pid, rx_valid  32.5 to 116.0   M4, M6
+west   fbo_valid, fbo_pid, fbo_rv, fbo_nack, fbo_ndi, then fbi_valid,          117.0 to 126.7  M4, M6
+       fbi_pid, fbi_rv, fbi_nack, fbi_ndi
+east   enc_data, enc_beat, enc_valid, enc_ready                                4.5 to 14.2     M4, M6
+east   dec_data bits 0 to 63, then 192 to 255, level with macros 0 and 3       15.7 to 48.3    M4, M6
+east   dec_data bits 64 to 127, then 256 to 319, level with macros 1 and 4     49.3 to 81.9    M4, M6
+east   dec_data bits 128 to 191, then 320 to 383, level with macros 2 and 5    82.9 to 115.5   M4, M6
+east   dec_valid, dec_ready, dec_pid, dec_row, dec_tag, dec_last, dec_abort,   117.0 to 126.7  M4, M6
+       then vrd_valid, vrd_pid, vrd_tag, vrd_pass
+north  apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_rst_n     3.7 to 48.4     M5
+north  apb_clk, in the middle of the edge                                      50.4            M7
+north  apb_prdata, apb_pready, apb_pslverr, apb_irq                            52.5 to 97.3    M5
+south  scan_in and scan_out of chains 0 to 6, one pair every 6.4 um            5.6 to 44.4     M5
+south  core_rst_n, scan_mode                                                   49.0, 49.5      M5
+south  core_clk, in the middle of the edge                                     50.4            M7
+south  scan_en                                                                 51.5            M5
+south  scan_in and scan_out of chains 7 to 14                                  53.1 to 95.4    M5
+south  scan_in and scan_out of chain 15 (apb_clk)                              96.6, 97.3      M5
+=====  ======================================================================  ==============  ======
 
-core_clk runs at 1.0 GHz and apb_clk at 100 MHz, asynchronous to each other.
-Both resets are asserted asynchronously and released inside the block, so
-they need no synchronizer outside. core_rst_n must be held low for at least
-16 core_clk cycles and apb_rst_n for at least 8 apb_clk cycles. Either may
-be asserted alone, and the interface document gives what each does.
+3 Clocks
+========
 
-The port budgets of the specification count from the mean clock arrival at
-the block's registers. A neighbour that times against these ports should
-take the block's insertion delay from the final timing report, which is not
-yet available.
+The following table lists the clocks. core_clk and apb_clk are
+asynchronous, and the SoC needs no relation between them.
 
-4 Decoder and far-end obligations
-=================================
+========  ============================  ========  ======
+Clock     Pin                           func      shift
+========  ============================  ========  ======
+core_clk  south edge, middle, M7        1.0 ns    10 ns
+apb_clk   north edge, middle, M7        10 ns     10 ns
+========  ============================  ========  ======
 
-The following rules bind the blocks at the ports and are not checked
-inside harq_engine.
+The following table gives the insertion delay and skew of each clock tree
+at each corner, from the project's clock check on the final layout of
+run 07 (`make clock-check`, extracted parasitics and the long-life
+derates). Insertion delay is the latest arrival at a clock sink after the
+clock pin, and skew is the latest arrival less the earliest. The sinks
+include the macros' clock pins, and the latest core_clk sink is rclk of
+soft-buffer macro 2. The shift mode gives the same figures.
 
-- The demodulator sends beats at most one cycle in three, and the beats of
-  a transmission in ascending beat order.
-- The decoder returns dec_tag on vrd_tag and answers each replay that does
-  not end with dec_abort before the fourth later replay of the same process
-  starts, because the tag is 2 bits.
-- The decoder discards every beat of a replay that ends with dec_abort.
-- The far end's transmitter uses the same transmit table, and RX_TIMEOUT is
-  set above the far end's TX_TIMEOUT plus the link's round trip.
+======================  ==================  =============  =================  ============
+Corner                  core_clk insertion  core_clk skew  apb_clk insertion  apb_clk skew
+======================  ==================  =============  =================  ============
+SS, 0.63 V, 100 C       299 ps              68 ps          144 ps             16 ps
+TT, 0.70 V, 25 C        237 ps              56 ps          112 ps             12 ps
+FF, 0.77 V, 0 C         206 ps              51 ps          95 ps              10 ps
+Limit                   350 ps              80 ps          350 ps             80 ps
+======================  ==================  =============  =================  ============
 
-5 Power and test
-================
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers. The following table gives that mean and the largest
+distance of a port register from it, from the sign-off of run 07.
 
-The grid runs M1 and M2 rails, M5, M6 and M7 straps and M8 and M9 straps for
-the SoC connection. The block expects the SoC's bumps 50 um apart for each
-rail, with the two rails offset by 25 um, on its M9 straps. The static drop
-limit is 3% per rail, with 1.5 mW for each macro at full activity (an
-estimate, because the macros have only a typical view).
+======  =============  =====================  ============  ====================
+Corner  core_clk mean  core_clk ports within  apb_clk mean  apb_clk ports within
+======  =============  =====================  ============  ====================
+SS      232 ps         22.6 ps                124 ps        8.1 ps
+TT      183 ps         18.5 ps                96 ps         5.4 ps
+FF      158 ps         16.5 ps                82 ps         3.9 ps
+======  =============  =====================  ============  ====================
 
-Scan has 16 chains, 15 on core_clk flops and one on apb_clk flops. scan_mode
-holds both resets inactive, and scan_en drives every clock gate's test
-enable. SDFH scan flops have only an inverting output, so each chain inverts
-once for every flop, and build/flow/scan_chains.txt gives each chain's
-length and order.
+4 Resets
+========
+
+Each domain has its own active-low reset input. The reset is asserted
+asynchronously and released through a synchronizer inside the block, so
+the SoC adds no synchronizer. rst_sync clears its stages at
+once, and a last flip-flop without a clear passes the reset on, so every
+register of a domain enters and leaves reset on the same edge. scan_mode
+holds both resets inactive. The following table gives each reset's
+minimum length (interface document, section 9) and the edges at which the
+block acts on it.
+
+==========  ========  ==================  ==================================  ==================================
+Reset       Domain    Minimum length      Reset takes effect                  Domain released
+==========  ========  ==================  ==================================  ==================================
+core_rst_n  core_clk  16 core_clk cycles  at the second core_clk edge after   at the fourth core_clk edge after
+                                          assertion                           core_rst_n rises
+apb_rst_n   apb_clk   8 apb_clk cycles    at the second apb_clk edge after    at the third apb_clk edge after
+                                          assertion                           apb_rst_n rises
+==========  ========  ==================  ==================================  ==================================
+
+The testbench applies each reset at its minimum length, alone and
+together, in mid-traffic and at offsets across the transfer loop, with an
+access in the first cycle after it (test=core_reset, test=apb_reset and
+test=reset_sweep, all passing in run 07). The soft buffer and the parity
+store keep their contents through a core reset, and the cleared row-valid
+map makes their old rows unreadable. The following table gives what a
+reset of one domain alone does.
+
+==========  ====================================================  ====================================================
+Reset       Core domain                                           APB domain
+==========  ====================================================  ====================================================
+core_rst_n  The process tables, the row-valid map, the six        Registers keep their values and accesses are
+            counters, the configuration shadow and the control    answered. STATUS reads CORE_READY 0, and an access
+            flops of the pipelines are reset, while data and      to a counter ends with PSLVERR, from the first
+            address registers keep their contents. enc_ready,     apb_clk edge after assertion until the first loop
+            dec_valid, tx_valid and fbo_valid are 0. After the    after the release has completed. That loop copies
+            release, rx, fbi, vrd and encoder beats are ignored   the cleared counters, so the IRQ_STATUS bit of every
+            and enc_ready stays 0 until the first transfer loop   counter that was not zero is set.
+            has loaded the shadow from the APB registers,
+            whatever the fresh flag.
+apb_rst_n   The core keeps running on its shadow, so the          Every register of the map, the counter copies and
+            configuration in use before the reset stays in use.   the fresh flag return to their reset values, and
+            The transfer loop resumes when the APB domain is      apb_irq is 0. Every access ends with PSLVERR until
+            released.                                             the domain is released, so an access in the first
+                                                                  cycle after apb_rst_n rises ends with PSLVERR too.
+                                                                  CORE_READY reads 0 until a loop completes.
+==========  ====================================================  ====================================================
+
+After an APB reset alone the core keeps the old configuration while the
+APB registers read their reset values. The next write to any one of
+ROT_BASE, ROT_STEP, RX_TIMEOUT and TX_TIMEOUT sends all four to the core,
+so software writes all four again, and one that it leaves out takes its
+reset value in the core. The first refresh after an APB reset also sets
+the IRQ_STATUS bit of every counter that is not zero, because the copies
+restart from zero, so software clears IRQ_STATUS before it sets
+IRQ_ENABLE. With both resets asserted the configuration can be written as
+soon as the APB domain is released, and the core loads it at its first
+loop.
+
+5 Port timing
+=============
+
+Every port is synchronous to core_clk except the APB3 group, which is on
+apb_clk, and the two resets. The following table gives the external delay
+that each interface may use in the functional mode, counted from the mean
+register clock arrival of section 3, and what is left to the block after
+the 30 ps setup uncertainty. The minimum delay is 0 ps on every port.
+
+==================  ==================================  =====  ====  =========  =========
+Interface           Ports                               Edge   Dir   External   In block
+==================  ==================================  =====  ====  =========  =========
+demodulator         rx_*                                west   in    450 ps     520 ps
+modulator           tx_*                                west   out   400 ps     570 ps
+far-end feedback    fbi_*                               west   in    500 ps     470 ps
+feedback out        fbo_*                               west   out   400 ps     570 ps
+decoder feed        dec_valid, dec_data, dec_pid,       east   out   500 ps     470 ps
+                    dec_row, dec_tag, dec_last,
+                    dec_abort
+decoder feed        dec_ready                           east   in    550 ps     420 ps
+verdict             vrd_*                               east   in    550 ps     420 ps
+encoder             enc_valid, enc_data, enc_beat       east   in    400 ps     570 ps
+encoder             enc_ready                           east   out   500 ps     470 ps
+APB3 (apb_clk)      apb_paddr, apb_psel, apb_penable,   north  in    5,000 ps   4,970 ps
+                    apb_pwrite, apb_pwdata
+APB3 (apb_clk)      apb_prdata, apb_pready,             north  out   5,000 ps   4,970 ps
+                    apb_pslverr, apb_irq
+test controls       scan_en, scan_mode, scan_in         south  in    550 ps     420 ps
+test controls       scan_out                            south  out   500 ps     470 ps
+==================  ==================================  =====  ====  =========  =========
+
+Scan chain 15 runs on apb_clk, so its scan_in and scan_out take the same
+budgets against apb_clk. core_rst_n and apb_rst_n have no port budget, and
+the SoC may drive them from any clock. Inside the block each is bounded to
+1,000 ps from its pin to the clears of its synchronizers, with no hold
+check. In the shift mode both clocks run at 10 ns and every port has
+2 ns. The constraints drive every input with a BUFx4_ASAP7_75t_L and load
+every output with 5 fF, so a neighbour with a weaker driver or a larger
+load is timed again with the Liberty views of section 6.
+
+Every port path met its budget in the sign-off of run 07 at SS, TT and FF.
+The least setup margin was +12.9 ps at SS on dec_ready, which passes logic
+into the clock gates of the output FIFO before it reaches a register.
 
 6 Hand-off views
 ================
 
-`make` (or `make views`) builds the following files under build/flow/. They
-are built, not committed.
+`make` (or `make views`) builds the following files under build/flow/. The
+LEF and the three Liberty views are the block's abstract, and `make
+copy-views` copies them into views/ at the top of the repository, where
+they are committed. Each opens with a line that names flow/views.tcl as its
+generator, and sign-off compares the committed copies with every rebuild.
+The other files are built, not committed.
 
 =========================================  ====================================================
 File                                       Contents
@@ -103,6 +239,7 @@ File                                       Contents
 views/harq_engine.lef                      Abstract, with the occupied layers blocked
 views/harq_engine_slow.lib                 Timing model at SS, written in a session with only
                                            the slow Liberty loaded
+views/harq_engine_typical.lib              Timing model at TT, in a session of its own
 views/harq_engine_fast.lib                 Timing model at FF, in a session of its own
 views/harq_engine_func.sdc                 Constraints of the func mode, without input drivers
 views/harq_engine_shift.sdc                Constraints of the shift mode, without input drivers
@@ -110,4 +247,192 @@ views/harq_engine_shift.sdc                Constraints of the shift mode, withou
 
 The timing models are written with no driving cell on the inputs, since
 write_timing_model would count one into every arc and the SoC level brings
-its own drivers.
+its own drivers. Arcs that rest on the typical-only macro Liberty are
+marked as estimates in each view (the core_clk arcs that reach the macro
+clock pins). No port arc passes a macro pin.
+
+6.1 Long-life set-up
+--------------------
+
+The long-life set-up is written at build time from the installed kit by
+flow/longlife/longlife.tcl, and it only tightens what the kit gives. `make
+longlife` runs it on $FLOW_HOME/platforms/asap7 (LONGLIFE_KIT names another
+kit) and writes into build/longlife/. By hand it takes the kit's folder and
+an output folder outside the kit:
+
+.. code-block:: text
+
+   tclsh flow/longlife/longlife.tcl $FLOW_HOME/platforms/asap7 build/longlife
+
+It reads the kit's config.mk (TC_VOLTAGE, TECH_LEF, MIN_CLK_ROUTING_LAYER
+and MAX_ROUTING_LAYER), the routing layers of the technology LEF, every
+slow-corner Liberty under lib/NLDM, the typical views of the two fakeregfile
+macros and the kit's derate.tcl where there is one. It writes longlife.sdc,
+which the block's SDC sources, and longlife.tcl, which the clock-tree,
+routing and ECO stages read.
+
+The following table gives the three settings.
+
+==================  ================================================  ==========================================
+Setting             Requirement                                       Written as
+==================  ================================================  ==========================================
+Aging               1.05 late derate on every cell delay, data and    set_timing_derate -late -cell_delay
+                    clock, on top of the 5% OCV (10% on the           1.1025, and 1.1550 on the macros; early
+                    typical-only macros)                              0.95 and 0.90
+Transition at SS    60 ps on data nets, 35 ps on clock nets           set_max_transition 60 on the design and
+                                                                      35 -clock_path on every clock
+Clock trunk layers  Clock nets above the leaf buffers on M6 and M7    ::longlife_clock_trunk_layers {M6 M7},
+                    only                                              the clock layers of the tree and routing
+                                                                      stages
+==================  ================================================  ==========================================
+
+The script stops with an error, and leaves no output, on any setting that
+would loosen the kit: an aging derate below 1, a derate looser than one in
+the kit's derate.tcl, a transition limit above the tightest max_transition
+in the kit's slow-corner or macro Liberty (227 ps in fakeregfile_128x64 on
+the installed kit), or trunk layers outside the kit's clock layers (M4 to
+M7). `make longlife-selftest` runs it on a kit copy with a 50 ps limit in
+one slow-corner library, on one with a late derate of 1.2, and as a copy
+with an aging derate of 0.98, and passes only when each run stops.
+
+7 Power and IR drop
+===================
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
+straps for the SoC connection. The supply pins are the M9 straps, 18 for
+each rail, 1.6 um wide at a 5.4 um pitch and running from y = 3.5 to
+127.7 um, with VDD at x = 6.4 to 98.2 um and VSS at x = 3.7 to 95.5 um
+(run 07).
+
+The block is fed at the SoC's bumps, 50 um apart for each rail with the
+two rails offset by 25 um. The IR-drop analysis takes VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
+die's south-west corner, which puts six VDD bumps and four VSS bumps over
+the die. Each bump feeds the M9 straps of its rail under its 16 um pad, at
+four points along each strap. flow/power_sources.tcl writes these points
+from the floorplan (`make power-sources`) into the [power] table of
+signoff/harq_engine.toml. Each copy must therefore be placed unrotated,
+with a VDD bump 25 um east and 25 um north of its south-west corner. No
+other placement was analysed.
+
+The following table gives the static drop of run 07 against the limit of
+3% of 0.70 V at TT.
+
+====  =====  ===========  =================  ================================================
+Rail  Bumps  Feed points  Worst drop         Where
+====  =====  ===========  =================  ================================================
+VDD   6      66           1.69% (11.8 mV)    wclk leaf buffer of soft-buffer macro 5, (67.0,
+                                             115.6) um
+VSS   4      32           2.93% (20.5 mV)    parity macro, (23.4, 17.5) um
+====  =====  ===========  =================  ================================================
+
+The drop was computed with ideal supplies at the feed points, at the
+workload power below. Any drop in the bumps and the package adds to these
+figures, because the 3% is the block's share of the SoC's budget. VSS is close to its
+limit because it has four bumps against six for VDD, and the two at
+x = 100 um lie on the die's east edge and feed only the strap at
+x = 95.5 um.
+
+The following table gives the power of one copy on the sustained workload
+(test=workload) at TT in the functional mode, with core_clk at 1.0 ns and
+extracted parasitics, from the sign-off of run 07. Sign-off adds the
+specification's estimate of 1.5 mW for each macro at full activity to
+what the macros' Liberty gives, so the macros take 49.3 mW of the
+59.7 mW. Leakage is 1.1 mW of the total, and the two copies take
+119.3 mW.
+
+==============================================================  ========
+Part                                                            Power
+==============================================================  ========
+Soft-buffer and parity macros, from the kit's Liberty           38.8 mW
+Soft-buffer and parity macros, 1.5 mW each added (estimate)     10.5 mW
+Clock network                                                   3.7 mW
+Registers                                                       2.5 mW
+Combinational cells                                             4.2 mW
+Total for one copy                                              59.7 mW
+==============================================================  ========
+
+8 Obligations at the ports
+==========================
+
+The following rules bind the blocks and the software around harq_engine.
+The block does not check them.
+
+- The decoder returns each replay's dec_tag on vrd_tag with its verdict,
+  and answers each replay that does not end with dec_abort before the
+  fourth later replay of the same process starts, because the tag is 2
+  bits (interface document, section 4.3). A verdict that comes later can
+  be taken for the wrong replay. A replay that ends with dec_abort needs
+  no verdict.
+- The decoder discards every beat of a replay that ends with dec_abort.
+- The demodulator sends beats at most one cycle in three, and the beats
+  of a transmission in ascending beat order. A closer beat gives an
+  undefined result.
+- The far end's transmitter uses the same transmit table, and RX_TIMEOUT
+  is set above the far end's TX_TIMEOUT plus the link's round trip.
+- Software changes the configuration only while no codeword is arriving,
+  because a change during an open codeword gives an undefined rotation for
+  its beats. After an APB reset alone it writes all four configuration
+  registers again (section 4).
+
+9 Test
+======
+
+Scan has 16 chains, 15 on core_clk flops and one on apb_clk flops.
+scan_mode holds both resets inactive, and scan_en drives every clock
+gate's test enable. SDFH scan flops have only an inverting output, so each
+chain inverts once for every flop, and build/flow/scan_chains.txt gives
+each chain's length and order. In run 07 chains 0 to 14 held 331 or 332
+flops and chain 15 held 273, 5,252 in all, and `make scan-sim` shifted
+through every chain without a failure.
+
+10 Estimates and open items
+===========================
+
+The following table lists the figures of these notes that rest on
+estimates or on incomplete models.
+
+======================  ======================================================================================
+Figure                  Rests on
+======================  ======================================================================================
+Timing through the      The kit's fakeregfile Liberty, which is typical only. It serves SS and FF with a 10%
+macros                  derate and the aging derate, so every path that starts or ends at a macro pin (the
+                        soft-buffer read into the replay merge, for one) is an estimate.
+Power of the macros     The same Liberty, which charges a fixed energy for every rclk and wclk edge (5.4 mW
+                        for each macro at 1.0 GHz, whatever the access) and 0.13 mW of leakage, and the 1.5 mW
+                        for each macro that sign-off adds. Each macro is therefore counted at about 7.0 mW,
+                        against the specification's estimate of 1.5 mW at full activity, and the macros give
+                        49.3 mW of the 59.7 mW.
+Power of the cells      Activity from a simulation of the final netlist without cell delays, so glitch power
+                        is left out.
+IR drop                 The power above, the bump grid of section 7 taken as ideal supplies, and a static
+                        analysis only. Current density was not judged.
+Macro layout            The kit has no layout for the fakeregfile macros. DRC and LVS take them as their LEF
+                        pins, and ASAP7 has no LVS deck, so the metal was traced to the cells' pins and no
+                        device was extracted. DRC ran on 36 of the die's 154 windows, and 32,907 markers in 17
+                        rules that stock blocks also break were not judged.
+Parasitics and aging    One ASAP7 RC rule set serves both corners. Aging is a flat 1.05 late derate on every
+                        cell delay, not a model of each cell. The kit has no antenna rules, so none were
+                        checked.
+Protocol                The protocol model checks two processes with two faults on one of them, one message in
+                        flight on each link and a one-bit tag, and starts a replay only after the previous
+                        verdict of its process, which is stronger than the decoder's obligation of section 8.
+                        It leaves out the resets and the clock crossing. A one-bit NDI can still alias when a
+                        codeword is lost entirely and the next one loses its beat 0 (specification, section
+                        5.4).
+======================  ======================================================================================
+
+The following table lists what run 07 left open. Each item stands in
+signoff/pending with its figure.
+
+==============================  ==============================================================  ==============
+Item                            Run 07                                                          Limit
+==============================  ==============================================================  ==============
+Setup, func, SS                 -18.2 ps on 2 endpoints, from verdict_pid of proc_ctrl to a     0 ps
+                                soft-buffer read enable
+Data transition, SS             107 pins over, worst 264 ps on a replay_feed FIFO data net (42  60 ps
+                                pins over at TT, 37 at FF)
+Clock-tree pin transition       5 of 6,392 pins over, worst 75.5 ps at SS on the input of       35 ps
+                                clkbuf_clone_3
+Clock trunks on M6 and M7       66 of 328 trunk nets keep some wire off M6 and M7, worst 12 um  none off
+==============================  ==============================================================  ==============

@@ -59,11 +59,15 @@ Setup slack, func, SS                       +27.8 ps (dec_ready to a FIFO entry'
 Hold slack, func, FF                        +4.7 ps (a scan input in the replay FIFO)
 Router violations, DRC, LVS                 0, 0 judged markers, 0 shorts and 0 opens
 IR drop                                     VDD 1.82% (12.8 mV), VSS 2.93% (20.5 mV), limit 3%
-Power, test=workload at TT                  59.6 mW, 49.3 mW of it in the macros' Liberty
+Power, test=workload at TT                  59.6 mW, 49.3 mW of it in the macros
 Placed cells (with tap, fill, decap)        55,853; cell area 6,635.4 um2; utilization 72.8%
 Wire                                        263,191 um, 508,132 vias
 Bench, coverage, mutants                    passed; 99.7% of lines, 99.6% of branches
 ==========================================  ==============================================
+
+Of the macros' 49.3 mW, the 1.5 mW for each macro that sign-off adds as
+the specification's estimate is 10.5 mW, and the rest comes from their
+Liberty.
 
 Own checks
 ==========

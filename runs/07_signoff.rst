@@ -64,10 +64,14 @@ Hold slack, func, FF                        +11.1 ps
 Data slew over 60 ps                        107 pins at SS, 42 at TT, 37 at FF; worst 264 ps
 Router violations, DRC, LVS                 0, 0 judged markers, 0 shorts and 0 opens
 IR drop                                     VDD 1.69% (11.8 mV), VSS 2.93% (20.5 mV), limit 3%
-Power, test=workload at TT                  59.7 mW, 49.3 mW of it in the macros' Liberty
+Power, test=workload at TT                  59.7 mW, 49.3 mW of it in the macros
 Placed cells (with tap, fill, decap)        56,136; cell area 6,657.3 um2; utilization 72.9%
 Wire                                        263,823 um, 510,321 vias
 ==========================================  ==============================================
+
+Of the macros' 49.3 mW, 38.8 mW comes from their Liberty and 10.5 mW from
+the 1.5 mW for each macro that sign-off adds as the specification's
+estimate.
 
 Own checks
 ==========

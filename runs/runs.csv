@@ -6,4 +6,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 04_route,2026-12-25,f2c52e5,detailed route,16.3,0.0,8.9,0,0,8365,RTL of 27887b2; OpenRCX extraction; global route without overflow; 250355 um of wire
 05_grt_current_rtl,2026-12-26,5f086c2,global route,-1.2,-2.4,14.7,0,,,current RTL with per-pin tie cells; after CTS repair +14.7 ps setup at SS and +13.8 ps hold at FF; after global-route repair -1.2 ps setup at SS on global-route parasitics; detailed route not run in this session
 06_first_full_pass,2026-12-26,e5b0bae,sign-off (ECO left out),27.8,0.0,4.7,0,0,6635,RTL of cced4de; signoff: all checks pass but electrical (133 slews over 60 ps at SS) and record; own clock check 294 ps insertion 79.7 ps skew 54 ps slew (over); 74 trunk nets off M6/M7; IR VSS 2.93%
-07_signoff,2026-12-26,882ce30,make signoff (ECO with full reroute),-18.2,-34.8,11.1,0,0,6657,signoff: all checks pass but slack (2 setup endpoints) and electrical (107 slews over 60 ps at SS); IR VSS 2.93%; own clock check 299 ps insertion 68 ps skew and 5 tree pins over 35 ps (75.5 ps worst); 66 trunk nets off M6/M7; runs/signoff.csv recorded
+07_signoff,2026-12-26,dddd962,make signoff (ECO with full reroute),-18.2,-34.8,11.1,0,0,6657,signoff: all checks pass but slack (2 setup endpoints) and electrical (107 slews over 60 ps at SS); IR VSS 2.93%; own clock check 299 ps insertion 68 ps skew and 5 tree pins over 35 ps (75.5 ps worst); 66 trunk nets off M6/M7; runs/signoff.csv recorded

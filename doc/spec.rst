@@ -462,8 +462,8 @@ north  apb\_*
 south  core_clk, core_rst_n, scan_en, scan_mode, scan_in, scan_out
 =====  ===========================================================
 
-9 Clock tree and power
-======================
+9 Clock tree, routing and power
+==============================
 
 core_clk enters at the middle of the south edge. Its trunk runs on M6 and
 M7 to the middle of the die and branches there, and only the leaf nets use
@@ -488,6 +488,38 @@ branch gains a level and the skew between branches holds. The net from a
 clock port's buffer gets one repeater instead, which every register of the
 clock passes. The repair runs again at the start of each of the two stages
 after the tree, in a session of its own.
+
+9.1 Routing
+-----------
+
+Signals route on M2 to M7 and the clock trunks on M6 and M7 alone. The
+global router keeps a quarter of M2 to M5 in reserve and a tenth of M6 and
+M7. M6 and M7 are the only layers over the macros, which block M1 to M4,
+and their straps already take about a third of them. With a quarter in
+reserve there as well, nets between the channel and the east edge went
+round the east macro column, up to five times their pin spread, which left
+data transitions of up to 264 ps and a clock-pin transition of 75 ps at SS
+(run 07).
+
+A trunk net reaches each of its pins through the pin's own global-route
+cell (gcell, 0.57 um square) on the pin's layers, and the detailed router
+can step one gcell aside to find an M6 or M7 track clear of the straps.
+The layer report therefore allows each trunk net 1.0 um of wire off M6
+and M7 for each pin, with no single segment off them longer than 1.0 um.
+Everything beyond is counted as off the trunk layers.
+
+9.2 Repair margins
+------------------
+
+Setup is repaired with 10 ps in hand and hold with 15 ps, on global-route
+parasitics before detailed routing. The hold margin covers the drift from
+global-route to extracted parasitics (4.4 ps at FF in run 08) and up to
+6 ps that a block can lose in flat timing at the SoC level. The ECO after
+detailed routing times the same extraction as sign-off, so it repairs hold
+below 6 ps only, and setup below 0 ps.
+
+9.3 Power
+---------
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
 straps for the SoC connection. The macros join it by M5 straps over their

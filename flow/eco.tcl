@@ -32,7 +32,8 @@ report_timing_summary "func routed"
 
 set misses 0
 foreach corner {slow fast} {
-  if {[sta::worst_slack -corner $corner -max] < 0.0 || [sta::worst_slack -corner $corner -min] < 0.0} {
+  if {[sta::worst_slack -corner $corner -max] < 0.0 \
+      || [sta::worst_slack -corner $corner -min] < $eco_hold_margin} {
     incr misses
   }
 }
@@ -73,7 +74,7 @@ set masters [instance_masters]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 
 # The first incremental route of the flow stopped with DRT-1231 on scan

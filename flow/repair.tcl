@@ -3,11 +3,13 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- margins, ps
-# Sign-off extracts its own parasitics and times one corner at a time, so
-# the flow keeps a little slack in hand. The hold margin also covers the
-# 4 to 6 ps that a block loses in flat timing at the SoC level.
-set setup_margin 10
-set hold_margin  15
+# Before detailed routing the hold margin covers the drift from global-route
+# to extracted parasitics (4.4 ps at FF in run 08) and the up to 6 ps that a
+# block loses in flat timing at the SoC level. After routing the extraction
+# is sign-off's own, so the ECO keeps only the SoC allowance.
+set setup_margin     10
+set hold_margin      15
+set eco_hold_margin  6
 
 # About 4,700 scan and macro inputs need up to 60 ps more at FF, and one
 # synchronizer stage takes thousands of tries before it gives. The stock

@@ -1,11 +1,13 @@
 # ============================================================================
-# eco.tcl : last repairs on the routed database, rerouting changed nets
+# eco.tcl : one ECO round on the routed database, rerouting changed nets
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
 set script_dir [file dirname [info script]]
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
 
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/$eco_input.odb
 source $script_dir/corners.tcl
 source $script_dir/optimization.tcl
 source $script_dir/supplies.tcl
@@ -23,12 +25,12 @@ set_global_routing_layer_adjustment M6-M7 0.10
 
 # Both corners read the one extraction, as sign-off does on ASAP7, with the
 # same slew limit from the long-life set-up.
-read_spef -corner slow $flow_dir/5_2_route.spef
-read_spef -corner fast $flow_dir/5_2_route.spef
+read_spef -corner slow $flow_dir/$eco_input.spef
+read_spef -corner fast $flow_dir/$eco_input.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $script_dir/constraints.tcl
-report_timing_summary "func routed"
+report_timing_summary "func $eco_input"
 
 set misses 0
 foreach corner {slow fast} {
@@ -44,7 +46,7 @@ incr misses $electrical_misses
 
 if {$misses == 0} {
   puts "eco: nothing to repair"
-  file copy -force $flow_dir/5_2_route.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
   exit 0
 }
 
@@ -111,11 +113,11 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets changed, their wires dropped"
-global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $flow_dir/${eco_output}_congestion.rpt
+detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 global_connect
 check_supply_pins
-write_db $flow_dir/5_3_eco.odb
+write_db $flow_dir/$eco_output.odb

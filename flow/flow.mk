@@ -35,11 +35,11 @@ define content_stamp
 endef
 
 # Each stage runs in its own openroad process with a log and a time record:
-# $(1) script, $(2) log name, $(3) threads.
+# $(1) script, $(2) log name, $(3) threads, $(4) further settings.
 define openroad_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "openroad $(1) > $(FLOW_LOGS)/$(2).log"
-	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) LONGLIFE_TCL=$(LONGLIFE_TCL) \
+	@FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) LONGLIFE_TCL=$(LONGLIFE_TCL) $(4) \
 	  /usr/bin/time -f '$(2): %e s elapsed, %M kB peak' -o $(FLOW_LOGS)/$(2).time \
 	  $(OPENROAD) -exit -no_init -threads $(3) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
@@ -189,15 +189,26 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
+# The ECO runs in two rounds, each on the extraction of the route before
+# it. The first round's new buffers are timed on placement estimates until
+# they are routed, and in the rehearsal of d01e462 two of them took a
+# soft-buffer read enable from +22.9 ps to -8.6 ps of setup at SS. A round
+# with nothing to repair copies its input.
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/extract.sha
-	$(call openroad_stage,flow/extract.tcl,5_2_extract,$(ROUTE_THREADS))
+	$(call openroad_stage,flow/extract.tcl,5_2_extract,$(ROUTE_THREADS),EXTRACT_STAGE=5_2_route)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(FLOW_STAMPS)/eco.sha
-	$(call openroad_stage,flow/eco.tcl,5_3_eco,$(ROUTE_THREADS))
+	$(call openroad_stage,flow/eco.tcl,5_3_eco,$(ROUTE_THREADS),ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco)
+
+$(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/extract.sha
+	$(call openroad_stage,flow/extract.tcl,5_3_extract,$(ROUTE_THREADS),EXTRACT_STAGE=5_3_eco)
+
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW_STAMPS)/eco.sha
+	$(call openroad_stage,flow/eco.tcl,5_4_eco,$(ROUTE_THREADS),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco)
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-eco: $(FLOW_DIR)/5_3_eco.odb
+eco: $(FLOW_DIR)/5_4_eco.odb
 
 # ============================================================================
 # Final database, GDS and views
@@ -209,7 +220,7 @@ VIEWS_DIR     = $(FLOW_DIR)/views
 $(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
 
-$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/finish.sha
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_4_eco.odb $(FLOW_STAMPS)/finish.sha
 	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.

@@ -206,9 +206,20 @@ $(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/extract.sha
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW_STAMPS)/eco.sha
 	$(call openroad_stage,flow/eco.tcl,5_4_eco,$(ROUTE_THREADS),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco)
 
+# Both modes hold the test controls constant, so a last round repairs the
+# slew of their nets with the case analysis lifted.
+$(FLOW_STAMPS)/eco_test_controls.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
+	$(call content_stamp,flow/eco_test_controls.tcl $(BACKEND_INPUTS),)
+
+$(FLOW_DIR)/5_4_eco.spef: $(FLOW_DIR)/5_4_eco.odb $(FLOW_STAMPS)/extract.sha
+	$(call openroad_stage,flow/extract.tcl,5_4_extract,$(ROUTE_THREADS),EXTRACT_STAGE=5_4_eco)
+
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco.spef $(FLOW_STAMPS)/eco_test_controls.sha
+	$(call openroad_stage,flow/eco_test_controls.tcl,5_5_eco,$(ROUTE_THREADS))
+
 route: $(FLOW_DIR)/5_2_route.odb
 
-eco: $(FLOW_DIR)/5_4_eco.odb
+eco: $(FLOW_DIR)/5_5_eco.odb
 
 # ============================================================================
 # Final database, GDS and views
@@ -220,7 +231,7 @@ VIEWS_DIR     = $(FLOW_DIR)/views
 $(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
 
-$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_4_eco.odb $(FLOW_STAMPS)/finish.sha
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_5_eco.odb $(FLOW_STAMPS)/finish.sha
 	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.

@@ -14,6 +14,7 @@ include flow/longlife/longlife.mk
 include flow/flow.mk
 include scripts/checks.mk
 -include formal/model.mk
+include formal/equiv.mk
 
 # ---------------------------------------------------------------- top targets
 .PHONY: all test ci bench signoff

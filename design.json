@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=receive",
       "+test=verdict",
+      "+test=tag_wrap",
       "+test=transmit",
       "+test=core_reset",
       "+test=apb_reset",

@@ -116,7 +116,7 @@ R2-5   serious   A retransmission reads parity that the encoder has  A queued RV
 The protocol model was run on the process tables of the first
 specification, before their RTL was final. The following table lists what
 it found. Each case is kept in tests/cases, and the bench runs named check
-every one but M-4, whose bench run is still to be written.
+every one.
 
 =====  ========  ==================================================  ==================================================  ========================================================
 ID     Severity  Failing case                                        Fix                                                 Cover
@@ -129,9 +129,10 @@ M-2    serious   An ACK for an aborted codeword released the next    fbo_ndi and
                                                                                                                          (protocol).
 M-3    serious   After two lost beat 0s a repeated ACK answered a    A beat with the other NDI releases the process or   test=receive: case model_ack_alias, in IDLE, RECEIVING,
                  codeword two NDI toggles later.                     clears its acknowledged flag.                       AWAIT_VERDICT and AWAIT_RETX. make model (protocol).
-M-4    serious   The 2-bit replay tag wrapped while the decoder      Not fixed in the design. The decoder must answer    Pending. The obligation stands in the interface
-                 held a verdict, and the old verdict was taken.      each replay before the fourth later replay of the   document, section 4.3.
-                                                                     process starts.
+M-4    serious   The 2-bit replay tag wrapped while the decoder      Not fixed in the design. The decoder must answer    test=tag_wrap: case model_tag_wrap. A verdict after the
+                 held a verdict, and the old verdict was taken.      each replay before the fourth later transmission    fourth later replay is taken for it, and so is one after
+                                                                     of the process completes (interface document,       an empty replay and three more, which the first wording
+                                                                     section 4.3).                                       of the rule did not cover.
 M-5    minor     A process held a lost codeword in RECEIVING for     The receive timer also runs in RECEIVING and after  test=receive: case model_receive_timer, in which
                  ever.                                               an ACK.                                             RECEIVING and the acknowledged state both end after
                                                                                                                          RX_TIMEOUT. make model (protocol).

@@ -360,10 +360,11 @@ The block does not check them.
 
 - The decoder returns each replay's dec_tag on vrd_tag with its verdict,
   and answers each replay that does not end with dec_abort before the
-  fourth later replay of the same process starts, because the tag is 2
-  bits (interface document, section 4.3). A verdict that comes later can
-  be taken for the wrong replay. A replay that ends with dec_abort needs
-  no verdict.
+  fourth later transmission of the same process completes, because the
+  tag is 2 bits and also steps at empty and removed replays, which send
+  nothing on dec_* (interface document, section 4.3). A verdict that comes
+  later can be taken for the wrong replay (test=tag_wrap). A replay that
+  ends with dec_abort needs no verdict.
 - The decoder discards every beat of a replay that ends with dec_abort.
 - The demodulator sends beats at most one cycle in three, and the beats
   of a transmission in ascending beat order. A closer beat gives an

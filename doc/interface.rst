@@ -197,10 +197,15 @@ verdict and vrd_tag equals its replay tag. Any other verdict is dropped and
 counts in RX_UNEXPECTED. A taken verdict in cycle 0 gives fbo_* in cycle 3
 when no other feedback is waiting (limit 4 cycles).
 
-The replay tag is 2 bits, so it wraps after four replays of one process.
-The decoder must therefore answer each replay that does not end with
-dec_abort before the fourth later replay of the same process starts. A
-verdict that comes later can be taken for the wrong replay.
+The replay tag is 2 bits and steps at the last beat of every transmission
+of the process, also when its replay is empty (section 4.1) or is removed
+unsent (section 4.2). A verdict is taken for the process's latest replay
+whenever its tag matches, so the decoder must answer each replay that does
+not end with dec_abort before the fourth later transmission of the same
+process completes. Empty and removed replays send nothing on dec_*, so that
+point can come with fewer than four later replays seen, and dec_tag of the
+next replay sent skips their values. A verdict that comes later can be
+taken for the wrong replay (test=tag_wrap).
 
 4.4 Soft-buffer read port
 -------------------------

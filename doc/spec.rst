@@ -309,9 +309,10 @@ confirmed that a combine read needs no forwarding at three-cycle spacing.
 Two limits remain and are stated here rather than removed. First, a one-bit
 NDI can still alias when a codeword vanishes entirely (every beat lost, or
 aborted with its beat 0 lost) and the next one also loses its beat 0.
-Second, the 2-bit replay tag wraps after four replays of one process, so
-the decoder must answer each replay before the fourth later replay of the
-same process starts. The model checks two processes, two faults on one of
+Second, the 2-bit replay tag steps at every transmission of a process,
+empty and removed replays included, so the decoder must answer each replay
+before the fourth later transmission of the same process completes
+(interface document, section 4.3). The model checks two processes, two faults on one of
 them, one message in flight on each link and a one-bit tag, and leaves out
 resets and the clock crossing.
 
@@ -463,7 +464,7 @@ south  core_clk, core_rst_n, scan_en, scan_mode, scan_in, scan_out
 =====  ===========================================================
 
 9 Clock tree, routing and power
-==============================
+===============================
 
 core_clk enters at the middle of the south edge. Its trunk runs on M6 and
 M7 to the middle of the die and branches there, and only the leaf nets use

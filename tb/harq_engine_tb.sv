@@ -288,6 +288,7 @@ module harq_engine_tb;
       "workload"    : test_workload();
       "receive"     : test_receive();
       "verdict"     : test_verdict();
+      "tag_wrap"    : test_tag_wrap();
       "transmit"    : test_transmit();
       "core_reset"  : test_core_reset();
       "apb_reset"   : test_apb_reset();

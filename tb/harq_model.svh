@@ -211,6 +211,7 @@
   int           feedback_count     [PROCESSES];
   int           feedback_rv_seen   [PROCESSES];
   bit           feedback_nack_seen [PROCESSES];
+  bit           feedback_ndi_seen  [PROCESSES];
   int           feedback_cycle     [PROCESSES];
   int           retx_count         [PROCESSES];
   int           retx_last_cycle    [PROCESSES];
@@ -960,6 +961,7 @@
     feedback_count[fbo_pid]++;
     feedback_rv_seen[fbo_pid]   = fbo_rv;
     feedback_nack_seen[fbo_pid] = fbo_nack;
+    feedback_ndi_seen[fbo_pid]  = fbo_ndi;
     feedback_cycle[fbo_pid]     = cycle;
     last_fbo_cycle = cycle;
     far_transmitter_feedback(fbo_pid, fbo_rv, fbo_nack, fbo_ndi);

@@ -24,6 +24,7 @@
       feedback_count[p]     = 0;
       feedback_rv_seen[p]   = 0;
       feedback_nack_seen[p] = 0;
+      feedback_ndi_seen[p]  = 0;
       feedback_cycle[p]     = 0;
       feedback_mark[p]      = 0;
       replay_mark[p]        = 0;
@@ -1124,6 +1125,94 @@
     plan_verdict(pid, PLAN_SILENT);
     send_transmission(pid, 0, ndi, 16'h0000, 16'h0000);
     expect_replay(pid, 16'h03FF, "codeword held for its verdict");
+  endtask
+
+  // ==========================================================================
+  // Replay tag wrap (tests/cases/model_tag_wrap.txt)
+  // ==========================================================================
+  // rows of a clean codeword replayed after RV0 to RV rv
+  function automatic logic [15:0] rows_through(int rv);
+    return 16'((32'd1 << (10 + 2 * rv)) - 1);
+  endfunction
+
+  task automatic test_tag_wrap();
+    bit ndi;
+    int tag;
+    int unexpected;
+    start_default(1'b0);
+
+    // codeword A on process 6: RV0 to RV3 replayed, no verdict sent
+    ndi = next_ndi(6);
+    for (int rv = 0; rv < 4; rv++) begin
+      plan_verdict(6, PLAN_SILENT);
+      send_transmission(6, rv, ndi, 16'h0000, 16'h0000);
+      expect_replay(6, rows_through(rv), $sformatf("tag wrap, codeword A RV%0d", rv));
+      if (rv == 0) tag = replay_done_tag[6];
+    end
+    if (replay_done_tag[6] != ((tag + 3) & 3)) begin
+      fail($sformatf("tag wrap: A's RV3 replay carries tag %0d, expected %0d", replay_done_tag[6], (tag + 3) & 3));
+    end
+
+    // A's RV0 verdict after three later replays is dropped
+    check_counters("tag wrap, codeword A replayed");
+    unexpected = count_value[COUNT_RX_UNEXPECTED];
+    @(negedge core_clk);
+    verdict_push(6, tag, 1'b1, cycle + 1, 1'b0);
+    expect_no_feedback(6, 30, "tag wrap, A's RV0 verdict after three later replays");
+    check_counters("tag wrap, A's RV0 verdict after three later replays");
+    if (count_value[COUNT_RX_UNEXPECTED] != unexpected + 1) begin
+      fail($sformatf("tag wrap: RX_UNEXPECTED moved by %0d for A's late verdict, expected 1",
+                     count_value[COUNT_RX_UNEXPECTED] - unexpected));
+    end
+
+    // codeword B: its RV0 replay is the fourth after A's and carries A's RV0 tag
+    ndi = next_ndi(6);
+    plan_verdict(6, PLAN_SILENT);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(6, 16'h03FF, "tag wrap, codeword B");
+    if (replay_done_tag[6] != tag) fail($sformatf("tag wrap: B's replay carries tag %0d, expected %0d", replay_done_tag[6], tag));
+
+    // A's RV0 verdict now is taken as B's, and B is acknowledged without a decode
+    unexpected = count_value[COUNT_RX_UNEXPECTED];
+    @(negedge core_clk);
+    verdict_push(6, tag, 1'b1, cycle + 1, 1'b0);
+    expect_feedback(6, 0, 1'b0, "tag wrap, A's RV0 verdict after the wrap");
+    if (feedback_ndi_seen[6] != ndi) fail("tag wrap: the ACK for A's late verdict does not carry B's NDI");
+
+    // B's own failing verdict then finds the process idle and is dropped
+    @(negedge core_clk);
+    verdict_push(6, tag, 1'b0, cycle + 1, 1'b0);
+    expect_no_feedback(6, 30, "tag wrap, B's own verdict");
+    check_counters("tag wrap, B's own verdict");
+    if (count_value[COUNT_RX_UNEXPECTED] != unexpected + 1) begin
+      fail($sformatf("tag wrap: RX_UNEXPECTED moved by %0d for the verdicts of A and B, expected 1",
+                     count_value[COUNT_RX_UNEXPECTED] - unexpected));
+    end
+
+    // An empty replay sends nothing on dec_* but still steps the tag, so on process 5 A's
+    // verdict is taken for B's RV3 replay, the third later replay seen on dec_*.
+    ndi = next_ndi(5);
+    plan_verdict(5, PLAN_SILENT);
+    send_transmission(5, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(5, 16'h03FF, "tag wrap, codeword A on process 5");
+    tag = replay_done_tag[5];
+    ndi = next_ndi(5);
+    send_transmission(5, 0, ndi, 16'h03FF, 16'h0000);
+    expect_feedback(5, 0, 1'b1, "tag wrap, empty replay of B's RV0");
+    for (int rv = 1; rv < 4; rv++) begin
+      plan_verdict(5, PLAN_SILENT);
+      send_transmission(5, rv, ndi, 16'h0000, 16'h0000);
+      expect_replay(5, rows_through(rv) & 16'hFC00, $sformatf("tag wrap, codeword B RV%0d on process 5", rv));
+    end
+    if (replay_done_tag[5] != tag) fail($sformatf("tag wrap: B's RV3 replay carries tag %0d, expected %0d", replay_done_tag[5], tag));
+    @(negedge core_clk);
+    verdict_push(5, tag, 1'b1, cycle + 1, 1'b0);
+    expect_feedback(5, 3, 1'b0, "tag wrap, A's verdict after an empty replay and three more");
+    if (feedback_ndi_seen[5] != ndi) fail("tag wrap: the ACK on process 5 does not carry B's NDI");
+
+    drain("tag wrap");
+    check_counters("tag wrap");
+    print_latencies();
   endtask
 
   // ==========================================================================

@@ -105,6 +105,16 @@ synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
+# ---------------------------------------------------------------- abstract
+# The committed LEF and Liberty views (make copy-views) against each rebuild
+[[rebuilt]]
+committed = "views/harq_engine.lef"
+built     = "build/flow/views/harq_engine.lef"
+
+[[rebuilt]]
+committed = "views/harq_engine_*.lib"
+built     = "build/flow/views/harq_engine_*.lib"
+
 # ---------------------------------------------------------------- macros
 # Kit macros, used in place. The kit's fakeregfile models have other ports,
 # so the project's own models stand in.

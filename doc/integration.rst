@@ -18,9 +18,9 @@ signal passes between the two. Both copies return the same ID
 ports, the register map and the behaviour at the ports are given in the
 interface document, and the internal design in the specification.
 
-The figures below come from run 07, the last complete run, and each
-names it. The block is not signed off, and section 10 lists what is still
-open.
+The figures below come from run 10, the release run of harq_engine 1.0,
+unless a section names another run. The block is signed off (SIGNOFF PASS
+in both modes), and section 10 lists what is still open.
 
 2 Outline and pins
 ==================
@@ -86,7 +86,7 @@ apb_clk   north edge, middle, M7        10 ns     10 ns
 
 The following table gives the insertion delay and skew of each clock tree
 at each corner, from the project's clock check on the final layout of
-run 07 (`make clock-check`, extracted parasitics and the long-life
+run 10 (`make clock-check`, extracted parasitics and the long-life
 derates). Insertion delay is the latest arrival at a clock sink after the
 clock pin, and skew is the latest arrival less the earliest. The sinks
 include the macros' clock pins, and the latest core_clk sink is rclk of
@@ -95,22 +95,22 @@ soft-buffer macro 2. The shift mode gives the same figures.
 ======================  ==================  =============  =================  ============
 Corner                  core_clk insertion  core_clk skew  apb_clk insertion  apb_clk skew
 ======================  ==================  =============  =================  ============
-SS, 0.63 V, 100 C       299 ps              68 ps          144 ps             16 ps
-TT, 0.70 V, 25 C        237 ps              56 ps          112 ps             12 ps
-FF, 0.77 V, 0 C         206 ps              51 ps          95 ps              10 ps
+SS, 0.63 V, 100 C       300 ps              70 ps          143 ps             16 ps
+TT, 0.70 V, 25 C        239 ps              59 ps          111 ps             11 ps
+FF, 0.77 V, 0 C         207 ps              54 ps          95 ps              9 ps
 Limit                   350 ps              80 ps          350 ps             80 ps
 ======================  ==================  =============  =================  ============
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The following table gives that mean and the largest
-distance of a port register from it, from the sign-off of run 07.
+distance of a port register from it, from the sign-off of run 10.
 
 ======  =============  =====================  ============  ====================
 Corner  core_clk mean  core_clk ports within  apb_clk mean  apb_clk ports within
 ======  =============  =====================  ============  ====================
-SS      232 ps         22.6 ps                124 ps        8.1 ps
-TT      183 ps         18.5 ps                96 ps         5.4 ps
-FF      158 ps         16.5 ps                82 ps         3.9 ps
+SS      227 ps         17.1 ps                124 ps        7.9 ps
+TT      179 ps         13.7 ps                96 ps         5.2 ps
+FF      154 ps         13.0 ps                82 ps         3.6 ps
 ======  =============  =====================  ============  ====================
 
 4 Resets
@@ -213,9 +213,10 @@ check. In the shift mode both clocks run at 10 ns and every port has
 every output with 5 fF, so a neighbour with a weaker driver or a larger
 load is timed again with the Liberty views of section 6.
 
-Every port path met its budget in the sign-off of run 07 at SS, TT and FF.
-The least setup margin was +12.9 ps at SS on dec_ready, which passes logic
-into the clock gates of the output FIFO before it reaches a register.
+Every port path met its budget in the sign-off of run 10 at SS, TT and FF.
+The least setup margin was +22.3 ps at SS on dec_ready, which passes logic
+into the clock gates of the output FIFO before it reaches a register
+(`make timing-report`).
 
 6 Hand-off views
 ================
@@ -315,15 +316,15 @@ signoff/harq_engine.toml. Each copy must therefore be placed unrotated,
 with a VDD bump 25 um east and 25 um north of its south-west corner. No
 other placement was analysed.
 
-The following table gives the static drop of run 07 against the limit of
+The following table gives the static drop of run 10 against the limit of
 3% of 0.70 V at TT.
 
 ====  =====  ===========  =================  ================================================
 Rail  Bumps  Feed points  Worst drop         Where
 ====  =====  ===========  =================  ================================================
-VDD   6      66           1.69% (11.8 mV)    wclk leaf buffer of soft-buffer macro 5, (67.0,
-                                             115.6) um
-VSS   4      32           2.93% (20.5 mV)    parity macro, (23.4, 17.5) um
+VDD   6      66           1.67% (11.7 mV)    wclk leaf buffer of soft-buffer macro 4, (67.0,
+                                             76.1) um
+VSS   4      32           2.92% (20.5 mV)    parity macro, (23.4, 17.5) um
 ====  =====  ===========  =================  ================================================
 
 The drop was computed with ideal supplies at the feed points, at the
@@ -335,11 +336,11 @@ x = 95.5 um.
 
 The following table gives the power of one copy on the sustained workload
 (test=workload) at TT in the functional mode, with core_clk at 1.0 ns and
-extracted parasitics, from the sign-off of run 07. Sign-off adds the
+extracted parasitics, from the sign-off of run 10. Sign-off adds the
 specification's estimate of 1.5 mW for each macro at full activity to
 what the macros' Liberty gives, so the macros take 49.3 mW of the
-59.7 mW. Leakage is 1.1 mW of the total, and the two copies take
-119.3 mW.
+59.5 mW. Leakage is 1.1 mW of the total, and the two copies take
+119.0 mW.
 
 ==============================================================  ========
 Part                                                            Power
@@ -348,8 +349,8 @@ Soft-buffer and parity macros, from the kit's Liberty           38.8 mW
 Soft-buffer and parity macros, 1.5 mW each added (estimate)     10.5 mW
 Clock network                                                   3.7 mW
 Registers                                                       2.5 mW
-Combinational cells                                             4.2 mW
-Total for one copy                                              59.7 mW
+Combinational cells                                             4.0 mW
+Total for one copy                                              59.5 mW
 ==============================================================  ========
 
 8 Obligations at the ports
@@ -423,17 +424,12 @@ Protocol                The protocol model checks two processes with two faults 
                         5.4).
 ======================  ======================================================================================
 
-The following table lists what run 07 left open. Each item stands in
+The following table lists what run 10 left open. It stands in
 signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Run 07                                                          Limit
+Item                            Run 10                                                          Limit
 ==============================  ==============================================================  ==============
-Setup, func, SS                 -18.2 ps on 2 endpoints, from verdict_pid of proc_ctrl to a     0 ps
-                                soft-buffer read enable
-Data transition, SS             107 pins over, worst 264 ps on a replay_feed FIFO data net (42  60 ps
-                                pins over at TT, 37 at FF)
-Clock-tree pin transition       5 of 6,392 pins over, worst 75.5 ps at SS on the input of       35 ps
-                                clkbuf_clone_3
-Clock trunks on M6 and M7       66 of 328 trunk nets keep some wire off M6 and M7, worst 12 um  none off
+Clock trunks on M6 and M7       107 of 328 trunk nets keep some wire off M6 and M7, worst       none off
+                                11.7 um (the project's layer report, runs/10_layer_report.rst)
 ==============================  ==============================================================  ==============

@@ -7,3 +7,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 05_grt_current_rtl,2026-12-26,5f086c2,global route,-1.2,-2.4,14.7,0,,,current RTL with per-pin tie cells; after CTS repair +14.7 ps setup at SS and +13.8 ps hold at FF; after global-route repair -1.2 ps setup at SS on global-route parasitics; detailed route not run in this session
 06_first_full_pass,2026-12-26,e5b0bae,sign-off (ECO left out),27.8,0.0,4.7,0,0,6635,RTL of cced4de; signoff: all checks pass but electrical (133 slews over 60 ps at SS) and record; own clock check 294 ps insertion 79.7 ps skew 54 ps slew (over); 74 trunk nets off M6/M7; IR VSS 2.93%
 07_signoff,2026-12-26,dddd962,make signoff (ECO with full reroute),-18.2,-34.8,11.1,0,0,6657,signoff: all checks pass but slack (2 setup endpoints) and electrical (107 slews over 60 ps at SS); IR VSS 2.93%; own clock check 299 ps insertion 68 ps skew and 5 tree pins over 35 ps (75.5 ps worst); 66 trunk nets off M6/M7; runs/signoff.csv recorded
+08_closure_trials,2026-12-26,d01e462,detailed route (trial on run 07's tree),22.9,0.0,10.6,0,0,,build/flow_t2: M6/M7 global-route reserve 0.10 and repairs legalized with unchanged cells locked; global route +11.1 ps setup and +15.0 ps hold; routed before the ECO 29 slew pins on 3 nets; clock check func SS 300 ps insertion 70 ps skew 28.5 ps worst pin slew; 66 trunk nets off M6/M7
+09_clean_checkout,2026-12-26,0b91290,make signoff from an empty build/,17.5,0.0,10.4,0,0,6524,placement and tree byte-identical to run 07; two ECO rounds; signoff failed slack only on its stale pending row and electrical on 2 scan_en SE pins at 64 ps; own checks all pass but the layer report (108 trunk nets off M6/M7)
+10_release,2026-12-26,873dc62,make signoff (build of run 09 from its second ECO round),17.5,0.0,10.5,0,0,6524,SIGNOFF PASS in both modes; test-control ECO round added 5 buffers; IR VDD 1.67% VSS 2.92%; power 59.49 mW; runs/signoff.csv recorded; views committed
+11_test_items,2026-12-26,4cd7e24,signoff --only bench coverage mutants,,,,,,,12 bench runs with test=tag_wrap; lines 99.68% branches 99.57%; mutants 93.3% and 100% of control; make equiv proves mutants 8 and 24 invisible at the ports

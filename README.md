@@ -11,59 +11,86 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final routed layout of run 07 (build/flow/6_final.def),
-drawn by flow/layout_image.py: the six soft-buffer macros in two columns,
-the parity macro in the south-west, and the M1 to M7 wiring.
+The picture is the final layout of the release run, run 10
+(build/flow/6_final.def), drawn by flow/layout_image.py: the six
+soft-buffer macros in two columns, the parity macro in the south-west, and
+the M1 to M7 wiring.
 
-**Status: not signed off.** `make signoff` has run end to end on the full
-design in both modes (run 07). Every sign-off check passes on its own
-figures except two, which stand in signoff/pending: setup misses 1.0 GHz
-at SS by 18.2 ps on two endpoints, and 107 data pins are over the 60 ps
-transition limit at SS. Two of the project's own checks fail too: five
-clock-tree pins are over 35 ps, and 66 clock trunk nets keep some wire off
-M6 and M7. The RTL is frozen at commit cced4de. An incremental ECO for the
-setup and slew misses (flow/eco_incr.tcl, not yet a stage of the flow)
-stopped in detailed routing on both tries of 2026-12-26 (runs/07_signoff).
+**harq_engine 1.0 is commit ac22060**, which holds the flow, the tests and
+the abstract of the release run. The commits after it add this README and
+the run records. `make signoff` gives **SIGNOFF PASS** at harq_engine in
+both modes (run 10): setup, hold, data and clock transition, DRC, LVS, IR
+drop, power, coverage, mutants and every other check of the locked limits.
+The project's own checks all pass but one: 107 of 328 clock trunk nets keep
+some wire off M6 and M7, which stands in signoff/pending (section "Open
+items"). The RTL is frozen at commit cced4de.
 
 ## Targets and results
 
-The following table gives each target against the measured figure and the
-run that gave it. runs/ holds the record of each run; run 07 used the
-flow scripts as of commit dddd962.
+The following table gives each target against the measured figure of the
+release run. Run 10 is `make signoff SIGNOFF_ARGS=--record` at commit
+873dc62, whose flow is that of 0c7fb33. Its stages up to the second ECO
+round are those of run 09, `make signoff` from a clean checkout of 0b91290
+with an empty build/: no
+input of those stages changed between the two commits, so their content
+stamps held and run 10 redid only the test-control ECO round and what
+follows it (runs/10_release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | -18.2 ps setup, 2 endpoints (over) | run 07, `make signoff` |
-| Hold at every corner | 0 ps or more | +11.1 ps at FF | run 07, `make signoff` |
-| Data transition at SS | 60 ps | 107 pins over, worst 264 ps (over) | run 07, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 07, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 07, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 07, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 07, `make signoff` (bench, test=workload) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 07, `make signoff`; also in CI |
-| Clock insertion delay, every corner and mode | 350 ps or less | 299 ps at SS, 237 at TT, 206 at FF | run 07, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 68 ps at SS, 56 at TT, 51 at FF | run 07, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | 5 of 6,392 pins over, worst 75.5 ps at SS (over) | run 07, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | 66 of 328 trunk nets with wire off M6/M7, worst 12 um (over) | run 07, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.69%, VSS 2.93% | run 07, `make signoff` |
-| SLVT share of instances | 32% or less | 11.61% of 56,136 logic cells | run 07, `make slvt-share` |
-| Starting utilization | 52% | 52.00% | run 07, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 07, `make outline-check` |
-| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 56,136 placed with tap, fill and decap | run 07, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, DRC and LVS clean | run 07, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 07, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 07, `make four-state four-state-netlist` |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +17.5 ps setup (+131.6 ps at TT) | run 10, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +10.5 ps at FF, +19.9 ps at TT | run 10, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 54.0 ps at SS | run 10, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 10, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 10, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 10, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 10, `make signoff` (bench, test=workload) |
+| Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches | run 10 and run 11 (12 bench runs); also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`) | run 11 |
+| Clock insertion delay, every corner and mode | 350 ps or less | 300 ps at SS, 239 at TT, 207 at FF | run 10, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 70 ps at SS, 59 at TT, 54 at FF | run 10, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT and FF | run 10, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | 107 of 328 trunk nets with wire off M6/M7, worst 11.7 um (over) | run 10, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.92% | run 10, `make signoff` |
+| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 10, `make signoff` |
+| SLVT share of instances | 32% or less | 11.90% of 54,410 logic cells | run 10, `make slvt-share` |
+| Starting utilization | 52% | 52.00% | run 10, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 10, `make outline-check` |
+| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,410 placed without fill (cell area 6,524.2 um2, 71.8%) | run 10, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, DRC and LVS clean | run 10, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 10, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 10, `make four-state four-state-netlist` |
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization
 with the height 1.3 times the width (specification, section 8.1).
 
+## Open items
+
+- **Clock trunk layers** (the project's layer report, signoff/pending):
+  107 of 328 trunk nets keep some wire off M6 and M7, worst 11.7 um. 31 of
+  them run wholly on M2 to M5 between pins a few um apart, and 63 drop
+  mostly to M4 or M5 beside a strap. The guides are on M6 and M7, but the
+  detailed router does not keep their layers, and the ECO rounds raised the
+  count from 66 to 107. Three fixes did not change the count
+  (runs/08_closure_trials.rst). A router with per-net layer control, or
+  trunks routed by a script of the project's own, would be needed.
+- Run 10 is not itself a run from an empty build/: it reused run 09's
+  stages up to the second ECO round through their content stamps
+  (runs/10_release.rst). A full rebuild of the release commit from an
+  empty build/ was not run.
+- The replay tag is 2 bits, so the decoder must answer each replay before
+  the fourth later transmission of its process completes, counting empty and
+  removed replays (interface document, section 4.3; test=tag_wrap).
+- Timing through the macros, their power and the IR drop rest on the
+  typical-only fakeregfile Liberty (doc/integration.rst, section 10).
+
 ## RTL freeze
 
 The RTL is frozen at commit cced4de, the last commit that changed rtl/ and
-the RTL of runs 06 and 07. From then on a change to rtl/ needs a reason from
+the RTL of runs 06 to 10. From then on a change to rtl/ needs a reason from
 a report, a review finding or a failing test, named in its commit. No run
-since has called for one: the misses above are in the layout.
+since has called for one.
 
 ## Using it
 
@@ -75,19 +102,23 @@ platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and KLayout.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through global placement with `signoff run --early` and the floorplan and scan check |
-| `make` | The whole flow: GDS, final netlist and SPEF, and the LEF, Liberty and SDC views, each stage saved in build/flow/ |
+| `make` | The whole flow: GDS, final netlist and SPEF, and the LEF, Liberty (SS, TT, FF) and SDC views, each stage saved in build/flow/ |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The whole flow, then `signoff run` on every check in both modes, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make checks` | The project's own measurements on the final layout: scan shift, four-state (RTL and netlist), clock tree (SS, TT and FF, func and shift), layers, SLVT, outline |
-| `make checks-selftest` | Each own check on a broken copy, where it must fail |
+| `make copy-views` | Copies the LEF and the three Liberty views into views/, where they are committed and sign-off's rebuilt check compares them |
+| `make timing-report` | Setup at SS, hold at FF and both at TT in both modes on the final layout's extraction, one session each, into build/flow/reports/ |
+| `make checks` | The project's own measurements on the final layout: scan shift, four-state (RTL and netlist), clock tree (SS, TT and FF, func and shift), trunk layers, SLVT, outline |
+| `make checks-selftest` | Each own check, and the long-life set-up, on a broken copy, where it must fail |
 | `make model` | The two Murphi models (outside CI) |
+| `make equiv` | Proofs that mutants 8 and 24 change no port (SBY, smtbmc z3, about an hour, outside CI) |
+| `make equiv-selftest` | Each proof's miter on a mutant that changes the ports, where it must fail |
 
 A stage is redone when the content of its scripts or inputs changes. The
-stage groups run at pinned thread counts (placement 8, tree 4, routing 12),
-those of run 07; a rebuild from a clean checkout was not compared with run
-07 in this session. The stages of run 07 from the tree to sign-off took
-about two and a half hours on this machine, most of it in the two
-detailed routes.
+stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
+A clean checkout rebuilt run 07's placement and clock tree byte for byte
+(run 09). Run 09 took about two hours and a half from an empty build/ to
+the end of the own checks on this machine, most of it in detailed routing
+and the two ECO rounds.
 
 ## Sign-off and own checks
 
@@ -106,9 +137,10 @@ checks-selftest`).
 | rtl/ | SystemVerilog RTL, one module per file, and the macro models |
 | tb/ | The self-checking top-level testbench |
 | model/ | The transaction-level reference model |
-| formal/ | The Murphi protocol and pipeline models |
+| formal/ | The Murphi protocol and pipeline models, and the equivalence proofs of the two surviving mutants |
 | flow/ | Synthesis settings, constraints, the long-life set-up and the stage scripts |
 | scripts/ | The project's own checks |
 | signoff/ | The sign-off configuration, the locked limits and the pending list |
+| views/ | The block's abstract for integration: LEF and Liberty at SS, TT and FF, generated |
 | doc/ | Specification, interface, design review and integration notes |
 | runs/ | The run table, runs/signoff.csv and the records of decisive runs |

@@ -85,7 +85,15 @@ ECO cells                                   1,414 and a full reroute  31 in thre
 ==========================================  ========================  ========================
 
 Sign-off's rebuilt check was not applicable in run 10, because the
-abstract was committed from its build afterwards (ac22060).
+abstract was committed from its build afterwards (ac22060). `signoff run
+signoff/harq_engine.toml --release` at ac22060 on run 10's build, in an
+output folder of its own, then ended as follows.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS harq_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 4 Own checks
 ============

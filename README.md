@@ -21,8 +21,10 @@ the abstract of the release run. The commits after it add this README and
 the run records. `make signoff` gives **SIGNOFF PASS** at harq_engine in
 both modes (run 10): setup, hold, data and clock transition, DRC, LVS, IR
 drop, power, coverage, mutants and every other check of the locked limits.
-The project's own checks all pass but one: 107 of 328 clock trunk nets keep
-some wire off M6 and M7, which stands in signoff/pending (section "Open
+The block is still not closed on every requirement: the project's own
+checks all pass but the layer report, which finds 107 of 328 clock trunk
+nets with some wire off M6 and M7 against the long-life rule of trunks on
+M6 and M7 only. That item stands in signoff/pending (section "Open
 items"). The RTL is frozen at commit cced4de.
 
 ## Targets and results
@@ -34,7 +36,9 @@ round are those of run 09, `make signoff` from a clean checkout of 0b91290
 with an empty build/: no
 input of those stages changed between the two commits, so their content
 stamps held and run 10 redid only the test-control ECO round and what
-follows it (runs/10_release.rst).
+follows it (runs/10_release.rst). `signoff run --release` at ac22060 on run
+10's build, with the committed abstract, gave SIGNOFF PASS with 29 checks
+passed, the rebuilt and record checks among them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

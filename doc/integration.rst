@@ -26,7 +26,7 @@ in both modes), and section 10 lists what is still open.
 ==================
 
 The following table gives the outline, which is fixed at RTL freeze and
-was confirmed on the final layout of run 07 (`make outline-check`).
+was confirmed on the final layout of run 10 (`make outline-check`).
 
 ====  ====================  ============  ================
 Item  Size                  Height/width  Origin
@@ -137,7 +137,7 @@ apb_rst_n   apb_clk   8 apb_clk cycles    at the second apb_clk edge after    at
 The testbench applies each reset at its minimum length, alone and
 together, in mid-traffic and at offsets across the transfer loop, with an
 access in the first cycle after it (test=core_reset, test=apb_reset and
-test=reset_sweep, all passing in run 07). The soft buffer and the parity
+test=reset_sweep, all passing in run 10). The soft buffer and the parity
 store keep their contents through a core reset, and the cleared row-valid
 map makes their old rows unreadable. The following table gives what a
 reset of one domain alone does.
@@ -384,7 +384,7 @@ Scan has 16 chains, 15 on core_clk flops and one on apb_clk flops.
 scan_mode holds both resets inactive, and scan_en drives every clock
 gate's test enable. SDFH scan flops have only an inverting output, so each
 chain inverts once for every flop, and build/flow/scan_chains.txt gives
-each chain's length and order. In run 07 chains 0 to 14 held 331 or 332
+each chain's length and order. In run 10 chains 0 to 14 held 331 or 332
 flops and chain 15 held 273, 5,252 in all, and `make scan-sim` shifted
 through every chain without a failure.
 

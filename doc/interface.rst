@@ -320,11 +320,11 @@ Offset  Name              Type  Core  Reset       Fields
 0x018   IRQ_STATUS        W1C   no    0x00000000  [5:0] one bit per counter, set when it moves
 0x01C   IRQ_ENABLE        RW    no    0x00000000  [5:0] apb_irq enables
 0x020   RX_DROPPED        RO    yes   0           [15:0] beats dropped by the header check
-0x024   RX_UNEXPECTED RO        yes   0           [15:0] beats and verdicts that a state does not expect
+0x024   RX_UNEXPECTED     RO    yes   0           [15:0] beats and verdicts that a state does not expect
 0x028   RX_RELEASED       RO    yes   0           [15:0] receive processes released unacknowledged
 0x02C   TX_DROPPED        RO    yes   0           [15:0] transmit processes released after RV3
 0x030   TX_ABORTED        RO    yes   0           [15:0] encoder codewords aborted
-0x034   FB_UNEXPECTED RO        yes   0           [15:0] fbi messages dropped
+0x034   FB_UNEXPECTED     RO    yes   0           [15:0] fbi messages dropped
 ======  ================  ====  ====  ==========  ======================================================
 
 The six counters are kept in the core, saturate at 0xFFFF and are cleared

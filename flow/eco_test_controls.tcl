@@ -97,7 +97,22 @@ dict for {name pins} [net_prints] {
 }
 puts "eco_test_controls: $changed nets changed, their wires dropped"
 global_route -end_incremental -congestion_report_file $flow_dir/5_5_eco_congestion.rpt
+# The routed clock trunks are held as fixed wire, so that the router's
+# repair does not move them off M6 and M7 (specification 9.1). A trunk net
+# whose pins changed has lost its wire and is routed with the rest.
+source $script_dir/trunk_route.tcl
+set held_trunks {}
+foreach net [trunk_nets] {
+  if {[$net getWire] eq "NULL"} {
+    puts "eco_test_controls: trunk net [$net getName] changed and is routed with the other nets"
+  } else {
+    lappend held_trunks $net
+  }
+}
+set held_pins [trunk_hold $held_trunks]
+puts "eco_test_controls: [llength $held_trunks] trunk nets held"
 detailed_route -output_drc $flow_dir/5_5_eco_drc.rpt -verbose 1
+trunk_release $held_trunks $held_pins
 if {![design_is_routed]} {
   error "eco_test_controls: the design has unrouted nets"
 }

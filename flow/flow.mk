@@ -175,13 +175,13 @@ $(FLOW_STAMPS)/route.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/route.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
-	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/corners.tcl $(LONGLIFE_TCL),)
+	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/trunk_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
 
 $(FLOW_STAMPS)/extract.sha: FORCE
 	$(call content_stamp,flow/extract.tcl,)
 
 $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/eco.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/eco.tcl flow/trunk_route.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(call openroad_stage,flow/route.tcl,5_1_grt,$(ROUTE_THREADS))
@@ -209,7 +209,7 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW
 # Both modes hold the test controls constant, so a last round repairs the
 # slew of their nets with the case analysis lifted.
 $(FLOW_STAMPS)/eco_test_controls.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
-	$(call content_stamp,flow/eco_test_controls.tcl $(BACKEND_INPUTS),)
+	$(call content_stamp,flow/eco_test_controls.tcl flow/trunk_route.tcl $(BACKEND_INPUTS),)
 
 $(FLOW_DIR)/5_4_eco.spef: $(FLOW_DIR)/5_4_eco.odb $(FLOW_STAMPS)/extract.sha
 	$(call openroad_stage,flow/extract.tcl,5_4_extract,$(ROUTE_THREADS),EXTRACT_STAGE=5_4_eco)

@@ -174,8 +174,11 @@ cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_STAMPS)/route.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/route.tcl $(BACKEND_INPUTS),)
 
+$(FLOW_STAMPS)/route_trunks.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/route_trunks.tcl flow/lift_guides.tcl flow/trunk_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
+
 $(FLOW_STAMPS)/detail_route.sha: FORCE $(LONGLIFE_TCL)
-	$(call content_stamp,flow/detail_route.tcl flow/lift_guides.tcl flow/trunk_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
+	$(call content_stamp,flow/detail_route.tcl flow/trunk_route.tcl flow/corners.tcl $(LONGLIFE_TCL),)
 
 $(FLOW_STAMPS)/extract.sha: FORCE
 	$(call content_stamp,flow/extract.tcl,)
@@ -186,7 +189,11 @@ $(FLOW_STAMPS)/eco.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(call openroad_stage,flow/route.tcl,5_1_grt,$(ROUTE_THREADS))
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
+# The clock trunks route alone first, then every other net around them.
+$(FLOW_DIR)/5_2_trunks.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/route_trunks.sha
+	$(call openroad_stage,flow/route_trunks.tcl,5_2_trunks,$(ROUTE_THREADS))
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_trunks.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,5_2_route,$(ROUTE_THREADS))
 
 # The ECO runs in two rounds, each on the extraction of the route before

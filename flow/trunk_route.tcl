@@ -127,7 +127,8 @@ proc trunk_unmask_others {saved guide_file} {
 # windows of two pins of one net would meet, both are cut back on the side
 # that faces the other pin, to leave gap_um between them. Without the cut,
 # the windows of pins a micron or so apart merged into a channel on M2 to
-# M5, and the router joined those pins there. The rest of the die is cut
+# M5, and the router joined those pins there. An empty gap_um leaves the
+# windows uncut. The rest of the die is cut
 # into bands at the windows' edges, and each band's gaps between windows
 # become routing obstructions on each layer.
 proc trunk_windows {boxes owners margin gap die} {
@@ -138,7 +139,11 @@ proc trunk_windows {boxes owners margin gap die} {
     lappend windows [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
                           [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
   }
-  set count [llength $boxes]
+  if {$gap eq ""} {
+    set count 0
+  } else {
+    set count [llength $boxes]
+  }
   set order [lsort -integer -indices -index 0 $windows]
   for {set a 0} {$a < $count} {incr a} {
     set i [lindex $order $a]
@@ -241,7 +246,8 @@ proc trunk_block_lower_layers {trunks margin_um gap_um layer_names} {
       lappend owners [$net getName]
     }
   }
-  set windows [trunk_windows $boxes $owners [expr {round($margin_um * $dbu)}] [expr {round($gap_um * $dbu)}] $die]
+  set gap [expr {$gap_um eq "" ? "" : round($gap_um * $dbu)}]
+  set windows [trunk_windows $boxes $owners [expr {round($margin_um * $dbu)}] $gap $die]
   set rects [trunk_obstruction_rects $windows $die]
   # Each obstruction counts as wire of the layer's minimum width, so that
   # the router keeps the plain spacing from it and not that of wide metal.

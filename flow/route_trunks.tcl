@@ -27,47 +27,39 @@ puts "route_trunks: guides of [lift_trunk_guides others] further trunk nets lift
 # ============================================================================
 
 # specification 9.1: each trunk pin's window on M2 to M5 is its box grown
-# by trunk_window_um on each side, cut back to leave trunk_window_gap_um
-# between windows of one net that would meet. If that pass ends with
-# violations, which the router cannot mend once the trunks are held, the
-# trunks are routed again with uncut windows; on the global route of run 10
-# uncut windows of 0.45 um ended with none (run 12 record).
+# by trunk_window_um on each side. Windows cut back to 0.1 um apart between
+# pins of one net would keep those pins from joining below M6, but the
+# first attempt of run 12 stood at 7 violations from the 4th to the 7th
+# router iteration and was stopped; uncut windows of 0.45 um ended clean on
+# the global route of run 10 (run 12 record, trial 6).
 set trunk_window_um 0.45
-set trunk_window_gap_um 0.1
+set trunk_window_gap_um ""
 source $script_dir/trunk_route.tcl
 set trunks [trunk_nets]
 puts "route_trunks: [llength $trunks] clock trunk nets"
 
 set guide_file $flow_dir/5_2_trunks.guide
-foreach {label gap} [list cut $trunk_window_gap_um uncut ""] {
-  set masked [trunk_mask_others $trunks $guide_file]
-  set obstructions [trunk_block_lower_layers $trunks $trunk_window_um $gap {M2 M3 M4 M5}]
-  set report $flow_dir/5_2_route_trunks_${label}_drc.rpt
-  detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 16 -verbose 1
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
+set report $flow_dir/5_2_trunks_drc.rpt
+set masked [trunk_mask_others $trunks $guide_file]
+set obstructions [trunk_block_lower_layers $trunks $trunk_window_um $trunk_window_gap_um {M2 M3 M4 M5}]
+detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 16 -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+trunk_unmask_others $masked $guide_file
+
+set unrouted_trunks {}
+foreach net $trunks {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted_trunks [$net getName]
   }
-  trunk_unmask_others $masked $guide_file
-  set unrouted_trunks {}
-  foreach net $trunks {
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted_trunks [$net getName]
-    }
-  }
-  if {[llength $unrouted_trunks]} {
-    error "route_trunks: trunk nets unrouted after their own pass: [lrange $unrouted_trunks 0 9]"
-  }
-  if {[file exists $report] && [file size $report] == 0} {
-    puts "route_trunks: trunk pass with $label windows ended clean"
-    break
-  }
-  if {$label eq "uncut"} {
-    error "route_trunks: the trunk pass left violations, see $report"
-  }
-  puts "route_trunks: trunk pass with $label windows left violations ($report), routing the trunks again"
-  foreach net $trunks {
-    odb::dbWire_destroy [$net getWire]
-  }
+}
+if {[llength $unrouted_trunks]} {
+  error "route_trunks: trunk nets unrouted after their own pass: [lrange $unrouted_trunks 0 9]"
+}
+# The router cannot mend a held net, so the pass must end clean.
+if {![file exists $report] || [file size $report] > 0} {
+  error "route_trunks: the trunk pass left violations or no report, see $report"
 }
 
 puts "route_trunks: [llength [trunk_off_layer_nets $trunks 1.0]] trunk nets over the layer report's allowance"

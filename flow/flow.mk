@@ -226,7 +226,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco.spef $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-eco: $(FLOW_DIR)/5_5_eco.odb
+eco: $(FLOW_DIR)/5_6_repair.odb
 
 # ============================================================================
 # Final database, GDS and views
@@ -238,7 +238,15 @@ VIEWS_DIR     = $(FLOW_DIR)/views
 $(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
 
-$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_5_eco.odb $(FLOW_STAMPS)/finish.sha
+# A last router pass with no net held, so that the router's own check
+# sees the trunks too (flow/drc_repair.tcl).
+$(FLOW_STAMPS)/drc_repair.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/drc_repair.tcl flow/corners.tcl flow/supplies.tcl $(LONGLIFE_TCL),)
+
+$(FLOW_DIR)/5_6_repair.odb: $(FLOW_DIR)/5_5_eco.odb $(FLOW_STAMPS)/drc_repair.sha
+	$(call openroad_stage,flow/drc_repair.tcl,5_6_repair,$(ROUTE_THREADS))
+
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_6_repair.odb $(FLOW_STAMPS)/finish.sha
 	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.

@@ -507,22 +507,22 @@ range for a single net, so with every net routed at once it put short
 trunk nets and trunks beside the straps on M2 to M5, however the guides
 were lifted (107 of 328 trunk nets in run 10). The trunk nets are
 therefore routed in a pass of their own before any other net
-(flow/trunk_route.tcl, called from flow/detail_route.tcl):
+(flow/trunk_route.tcl, stage 5_2_trunks in flow/route_trunks.tcl):
 
 - Every other net is taken out of the router's sight for that pass.
 - M2 to M5 are blocked by routing obstructions everywhere except in one
   window around each trunk pin, the pin's box grown by 0.45 um on each
   side. That is enough for a pin under the M6 strap pair (0.67 um across)
-  to step clear of it on M5. Where two windows would meet, both are cut
-  back on the sides that face each other to leave 0.1 um between them,
-  so that no channel below M6 joins two pins. The obstructions count as
-  wire of each layer's minimum width, so that the router keeps the plain
-  spacing from them.
+  to step clear of it on M5. The obstructions count as wire of each
+  layer's minimum width, so that the router keeps the plain spacing from
+  them and not that of wide metal.
 - The routed trunks are then held as fixed wire while every other net is
   routed, and again in each ECO round.
 
 A trunk net thus reaches each of its pins by a via stack and a short stub
-inside the pin's window. The layer report allows each trunk net 1.0 um of
+inside the pin's window. Where the windows of two pins of one net meet,
+the router can still join those pins below M6; windows cut back between
+such pins did not end clean (run 12 record). The layer report allows each trunk net 1.0 um of
 wire off M6 and M7 for each pin, with no single segment off them longer
 than 1.0 um. Everything beyond is counted as off the trunk layers.
 

@@ -72,17 +72,18 @@ with the height 1.3 times the width (specification, section 8.1).
 ## Open items
 
 - **Clock trunk layers** (the project's layer report, signoff/pending):
-  107 of 328 trunk nets keep some wire off M6 and M7, worst 11.7 um. 31 of
-  them run wholly on M2 to M5 between pins a few um apart, and 63 drop
-  mostly to M4 or M5 beside a strap. The guides are on M6 and M7, but the
-  detailed router does not keep their layers, and the ECO rounds raised the
-  count from 66 to 107. Three fixes did not change the count
-  (runs/08_closure_trials.rst). A router with per-net layer control, or
-  trunks routed by a script of the project's own, would be needed.
-- Run 10 is not itself a run from an empty build/: it reused run 09's
-  stages up to the second ECO round through their content stamps
-  (runs/10_release.rst). A full rebuild of the release commit from an
-  empty build/ was not run.
+  82 of 328 trunk nets keep wire off M6 and M7 beyond the allowance, worst
+  segment 12.09 um (run 12; 107 in run 10). The flow now routes the trunks
+  alone, with M2 to M5 blocked outside a window round each trunk pin, and
+  holds them while the other nets route; that left 25 nets over, all
+  within their pins' windows. The router does not judge corner and
+  end-of-line spacing against held wire, so a last router pass with no net
+  held is needed for sign-off's routing and DRC checks, and it moves some
+  trunks below M6 again (runs/12_trunk_route.rst).
+- Run 12 is not a run from an empty build/: it took over run 10's stages up
+  to the global route through their content stamps (runs/12_trunk_route.rst).
+  A full rebuild of the final commit from an empty build/ was not run in
+  this form; run 09 was one, at 0b91290.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).

@@ -18,7 +18,7 @@ signal passes between the two. Both copies return the same ID
 ports, the register map and the behaviour at the ports are given in the
 interface document, and the internal design in the specification.
 
-The figures below come from run 10, the release run of harq_engine 1.0,
+The figures below come from run 12, the release run of harq_engine 1.1,
 unless a section names another run. The block is signed off (SIGNOFF PASS
 in both modes), and section 10 lists what is still open.
 
@@ -26,7 +26,7 @@ in both modes), and section 10 lists what is still open.
 ==================
 
 The following table gives the outline, which is fixed at RTL freeze and
-was confirmed on the final layout of run 10 (`make outline-check`).
+was confirmed on the final layout of run 12 (`make outline-check`).
 
 ====  ====================  ============  ================
 Item  Size                  Height/width  Origin
@@ -86,7 +86,7 @@ apb_clk   north edge, middle, M7        10 ns     10 ns
 
 The following table gives the insertion delay and skew of each clock tree
 at each corner, from the project's clock check on the final layout of
-run 10 (`make clock-check`, extracted parasitics and the long-life
+run 12 (`make clock-check`, extracted parasitics and the long-life
 derates). Insertion delay is the latest arrival at a clock sink after the
 clock pin, and skew is the latest arrival less the earliest. The sinks
 include the macros' clock pins, and the latest core_clk sink is rclk of
@@ -95,22 +95,22 @@ soft-buffer macro 2. The shift mode gives the same figures.
 ======================  ==================  =============  =================  ============
 Corner                  core_clk insertion  core_clk skew  apb_clk insertion  apb_clk skew
 ======================  ==================  =============  =================  ============
-SS, 0.63 V, 100 C       300 ps              70 ps          143 ps             16 ps
-TT, 0.70 V, 25 C        239 ps              59 ps          111 ps             11 ps
-FF, 0.77 V, 0 C         207 ps              54 ps          95 ps              9 ps
+SS, 0.63 V, 100 C       303 ps              72 ps          144 ps             17 ps
+TT, 0.70 V, 25 C        241 ps              60 ps          112 ps             12 ps
+FF, 0.77 V, 0 C         209 ps              55 ps          95 ps              10 ps
 Limit                   350 ps              80 ps          350 ps             80 ps
 ======================  ==================  =============  =================  ============
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The following table gives that mean and the largest
-distance of a port register from it, from the sign-off of run 10.
+distance of a port register from it, from the sign-off of run 12.
 
 ======  =============  =====================  ============  ====================
 Corner  core_clk mean  core_clk ports within  apb_clk mean  apb_clk ports within
 ======  =============  =====================  ============  ====================
-SS      227 ps         17.1 ps                124 ps        7.9 ps
-TT      179 ps         13.7 ps                96 ps         5.2 ps
-FF      154 ps         13.0 ps                82 ps         3.6 ps
+SS      228 ps         16.5 ps                125 ps        8.4 ps
+TT      179 ps         14.4 ps                96 ps         5.6 ps
+FF      154 ps         14.2 ps                82 ps         4.2 ps
 ======  =============  =====================  ============  ====================
 
 4 Resets
@@ -316,7 +316,7 @@ signoff/harq_engine.toml. Each copy must therefore be placed unrotated,
 with a VDD bump 25 um east and 25 um north of its south-west corner. No
 other placement was analysed.
 
-The following table gives the static drop of run 10 against the limit of
+The following table gives the static drop of run 12 against the limit of
 3% of 0.70 V at TT.
 
 ====  =====  ===========  =================  ================================================
@@ -324,7 +324,7 @@ Rail  Bumps  Feed points  Worst drop         Where
 ====  =====  ===========  =================  ================================================
 VDD   6      66           1.67% (11.7 mV)    wclk leaf buffer of soft-buffer macro 4, (67.0,
                                              76.1) um
-VSS   4      32           2.92% (20.5 mV)    parity macro, (23.4, 17.5) um
+VSS   4      32           2.93% (20.5 mV)    parity macro, (23.4, 17.5) um
 ====  =====  ===========  =================  ================================================
 
 The drop was computed with ideal supplies at the feed points, at the
@@ -336,11 +336,14 @@ x = 95.5 um.
 
 The following table gives the power of one copy on the sustained workload
 (test=workload) at TT in the functional mode, with core_clk at 1.0 ns and
-extracted parasitics, from the sign-off of run 10. Sign-off adds the
+extracted parasitics, from the sign-off of run 12. Sign-off adds the
 specification's estimate of 1.5 mW for each macro at full activity to
 what the macros' Liberty gives, so the macros take 49.3 mW of the
 59.5 mW. Leakage is 1.1 mW of the total, and the two copies take
-119.0 mW.
+119.0 mW. The split of the logic's power into clock network, registers
+and combinational cells below is that of run 10 and was not derived again
+for run 12, whose total (59.49 mW) and macro share (49.29 mW) equal run
+10's to 0.01 mW.
 
 ==============================================================  ========
 Part                                                            Power
@@ -424,12 +427,13 @@ Protocol                The protocol model checks two processes with two faults 
                         5.4).
 ======================  ======================================================================================
 
-The following table lists what run 10 left open. It stands in
+The following table lists what run 12 left open. It stands in
 signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Run 10                                                          Limit
+Item                            Run 12                                                          Limit
 ==============================  ==============================================================  ==============
-Clock trunks on M6 and M7       107 of 328 trunk nets keep some wire off M6 and M7, worst       none off
-                                11.7 um (the project's layer report, runs/10_layer_report.rst)
+Clock trunks on M6 and M7       82 of 328 trunk nets keep wire off M6 and M7 beyond the         none off
+                                allowance, worst segment 12.09 um (the project's layer
+                                report; 107 in run 10, runs/12_trunk_route.rst)
 ==============================  ==============================================================  ==============

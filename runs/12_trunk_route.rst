@@ -161,4 +161,57 @@ trunk nets over the allowance (18 of them with no wire on M6 or M7,
 longest off-layer segment 12.09 um, worst 4.97 um a pin), against 25
 before it and 107 in run 10.
 
-RUN12_RESULTS
+3.3 Sign-off of run 12
+----------------------
+
+The make signoff of run 12 on the repaired layout ended as follows. The
+rebuilt check compared the committed abstract of release 1.0 with run
+12's views, whose Liberty tables differ (1,260 to 1,437 entries a view);
+every other check passed.
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 448 s
+   PASS  routing      6 of 6 items passed, 464 s
+   SIGNOFF FAIL harq_engine (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+===========================================  ========================  ========================
+Figure                                       Run 10                    Run 12
+===========================================  ========================  ========================
+Setup at SS, func                            +17.5 ps                  +14.2 ps
+Setup at TT, func                            +131.6 ps                 +132.4 ps
+Hold at FF, func and shift                   +10.5 ps                  +9.7 ps
+Hold at TT                                   +19.9 ps                  +20.6 ps
+Worst data transition, SS                    54.0 ps                   53.8 ps
+IR drop, VDD and VSS                         1.67%, 2.92%              1.67%, 2.93%
+Power, test=workload at TT                   59.49 mW                  59.49 mW
+Cell area                                    6,524.2 um2               6,524.3 um2
+Wire length                                  242,840 um                242,959 um
+core_clk insertion and skew, SS              300 ps, 70 ps             303 ps, 72 ps
+Clock-pin transition, worst                  29 ps                     29 ps
+Trunk nets off M6/M7 (layer report)          107 of 328                82 of 328
+===========================================  ========================  ========================
+
+Run 12's views were then committed (c51e6a7), and `signoff run
+signoff/harq_engine.toml --release` at that commit on run 12's build, in
+an output folder of its own, ended as follows.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS harq_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+4 What is left
+==============
+
+- 82 trunk nets break the layer rule after the repair pass, 25 after the
+  trunk pass. The repair pass is needed because the router does not judge
+  corner and end-of-line spacing against held wire; it reroutes trunk wire
+  with no layer control. A repair that keeps the trunks where they are
+  (signal nets near each miss ripped up and routed again with the trunks
+  held, then checked with none held) was not tried.
+- The 25 nets of the trunk pass have pins about a micron apart, whose
+  windows merge below M6. Windows cut back between such pins stood at a
+  few violations in trial 11 and in the first attempt of run 12.

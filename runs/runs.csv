@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 10_release,2026-12-26,873dc62,make signoff (build of run 09 from its second ECO round),17.5,0.0,10.5,0,0,6524,SIGNOFF PASS in both modes; test-control ECO round added 5 buffers; IR VDD 1.67% VSS 2.92%; power 59.49 mW; runs/signoff.csv recorded; views committed
 11_test_items,2026-12-26,4cd7e24,signoff --only bench coverage mutants,,,,,,,12 bench runs with test=tag_wrap; lines 99.68% branches 99.57%; mutants 93.3% and 100% of control; make equiv proves mutants 8 and 24 invisible at the ports
 12_trunk_route,2026-12-26,eb340a2,make signoff (stages to global route taken over from run 10),14.2,0.0,9.7,0,0,6524,trunks routed alone then held; last router pass with no net held; all signoff checks pass but rebuilt (views of 1.0 differ); layer report 82 of 328 trunk nets off M6/M7 (107 in run 10); views recommitted
+12b_release,2026-12-26,c51e6a7,signoff run --release on run 12 build,14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; harq_engine 1.1

@@ -11,59 +11,65 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final layout of the release run, run 10
+The picture is the final layout of the release run, run 12
 (build/flow/6_final.def), drawn by flow/layout_image.py: the six
 soft-buffer macros in two columns, the parity macro in the south-west, and
 the M1 to M7 wiring.
 
-**harq_engine 1.0 is commit ac22060**, which holds the flow, the tests and
-the abstract of the release run. The commits after it add this README and
-the run records. `make signoff` gives **SIGNOFF PASS** at harq_engine in
-both modes (run 10): setup, hold, data and clock transition, DRC, LVS, IR
-drop, power, coverage, mutants and every other check of the locked limits.
-The block is still not closed on every requirement: the project's own
-checks all pass but the layer report, which finds 107 of 328 clock trunk
-nets with some wire off M6 and M7 against the long-life rule of trunks on
-M6 and M7 only. That item stands in signoff/pending (section "Open
-items"). The RTL is frozen at commit cced4de.
+**harq_engine 1.1 is commit c51e6a7**, which holds the flow, the tests and
+the abstract of run 12. The commits after it add run records and
+documents. Its flow routes the clock trunks alone on M6 and M7 before
+every other net and ends with a router pass with no net held (specification
+9.1). Run 12 (`make signoff`) passed every
+sign-off check of the locked limits in both modes but rebuilt, which
+compared the abstract of 1.0 with its own; with run 12's abstract
+committed, `signoff run --release` at c51e6a7 on run 12's build gave
+SIGNOFF PASS with 29 checks passed, the rebuilt and record checks among them. The block is still not closed on every requirement: the
+project's own checks all pass but the layer report, which finds 82 of 328
+clock trunk nets with wire off M6 and M7 beyond the allowance (107 in
+release 1.0) against the long-life rule of trunks on M6 and M7 only. That
+item stands in signoff/pending (section "Open items"). harq_engine 1.0 is
+commit ac22060 (run 10). The RTL is frozen at commit cced4de.
 
 ## Targets and results
 
 The following table gives each target against the measured figure of the
-release run. Run 10 is `make signoff SIGNOFF_ARGS=--record` at commit
-873dc62, whose flow is that of 0c7fb33. Its stages up to the second ECO
-round are those of run 09, `make signoff` from a clean checkout of 0b91290
-with an empty build/: no
-input of those stages changed between the two commits, so their content
-stamps held and run 10 redid only the test-control ECO round and what
-follows it (runs/10_release.rst). `signoff run --release` at ac22060 on run
-10's build, with the committed abstract, gave SIGNOFF PASS with 29 checks
-passed, the rebuilt and record checks among them.
+release run. Run 12 is `make signoff SIGNOFF_ARGS=--record` at commit
+eb340a2 in a clean clone, on a copy of run 10's build: its stages up to the
+global route are those of run 10 (and so of run 09, a clean checkout of
+0b91290 with an empty build/), taken over through their content stamps
+since no input of theirs changed. Every stage from the trunk pass on ran
+anew (runs/12_trunk_route.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +17.5 ps setup (+131.6 ps at TT) | run 10, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +10.5 ps at FF, +19.9 ps at TT | run 10, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 54.0 ps at SS | run 10, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 10, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 10, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 10, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 10, `make signoff` (bench, test=workload) |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 12, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 12, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 12, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 12, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 12, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 12, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 12, `make signoff` (bench, test=workload) |
 | Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches | run 10 and run 11 (12 bench runs); also in CI |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`) | run 11 |
-| Clock insertion delay, every corner and mode | 350 ps or less | 300 ps at SS, 239 at TT, 207 at FF | run 10, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 70 ps at SS, 59 at TT, 54 at FF | run 10, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT and FF | run 10, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | 107 of 328 trunk nets with wire off M6/M7, worst 11.7 um (over) | run 10, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.92% | run 10, `make signoff` |
-| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 10, `make signoff` |
-| SLVT share of instances | 32% or less | 11.90% of 54,410 logic cells | run 10, `make slvt-share` |
-| Starting utilization | 52% | 52.00% | run 10, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 10, `make outline-check` |
-| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,410 placed without fill (cell area 6,524.2 um2, 71.8%) | run 10, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, DRC and LVS clean | run 10, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 10, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 10, `make four-state four-state-netlist` |
+| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 12, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 12, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 12, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10) | run 12, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 12, `make signoff` |
+| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 12, `make signoff` |
+| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 12, `make slvt-share` |
+| Starting utilization | 52% | 52.00% | run 12, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 12, `make outline-check` |
+| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 12, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 12, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 12, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 12, `make four-state four-state-netlist` |
+
+The timing report of the release run, at the aging derate in both modes,
+is runs/12_timing_report.rst, and its per-net layer report of the clock
+nets is runs/12_layer_report.rst; both are generated from run 12's reports
+(run 10's stand in runs/10_timing_report.rst and runs/10_layer_report.rst).
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization

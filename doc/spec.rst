@@ -518,6 +518,10 @@ therefore routed in a pass of their own before any other net
   them and not that of wide metal.
 - The routed trunks are then held as fixed wire while every other net is
   routed, and again in each ECO round.
+- The router does not judge corner and end-of-line spacing against held
+  wire, so a last router pass after the ECO rounds (flow/drc_repair.tcl)
+  routes with no net held. It reroutes some trunk wire below M6 again
+  (82 of 328 trunk nets off the trunk layers in run 12, 25 before it).
 
 A trunk net thus reaches each of its pins by a via stack and a short stub
 inside the pin's window. Where the windows of two pins of one net meet,

@@ -19,8 +19,9 @@ ports, the register map and the behaviour at the ports are given in the
 interface document, and the internal design in the specification.
 
 The figures below come from run 12, the release run of harq_engine 1.1,
-unless a section names another run. The block is signed off (SIGNOFF PASS
-in both modes), and section 10 lists what is still open.
+unless a section names another run. Run 13 rebuilt that release from a
+clean checkout with the same figures. The block is signed off (SIGNOFF
+PASS in both modes), and section 10 lists what is still open.
 
 2 Outline and pins
 ==================
@@ -435,5 +436,7 @@ Item                            Run 12                                          
 ==============================  ==============================================================  ==============
 Clock trunks on M6 and M7       82 of 328 trunk nets keep wire off M6 and M7 beyond the         none off
                                 allowance, worst segment 12.09 um (the project's layer
-                                report; 107 in run 10, runs/12_trunk_route.rst)
+                                report; 107 in run 10, runs/12_trunk_route.rst; run 13
+                                the same; 25 in run 14, which sign-off's routing check
+                                failed, runs/14_fixed_trunks.rst)
 ==============================  ==============================================================  ==============

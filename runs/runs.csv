@@ -13,3 +13,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 11_test_items,2026-12-26,4cd7e24,signoff --only bench coverage mutants,,,,,,,12 bench runs with test=tag_wrap; lines 99.68% branches 99.57%; mutants 93.3% and 100% of control; make equiv proves mutants 8 and 24 invisible at the ports
 12_trunk_route,2026-12-26,eb340a2,make signoff (stages to global route taken over from run 10),14.2,0.0,9.7,0,0,6524,trunks routed alone then held; last router pass with no net held; all signoff checks pass but rebuilt (views of 1.0 differ); layer report 82 of 328 trunk nets off M6/M7 (107 in run 10); views recommitted
 12b_release,2026-12-26,c51e6a7,signoff run --release on run 12 build,14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; harq_engine 1.1
+13_clean_rebuild,2026-12-26,406a686,make signoff from an empty build/ (clean clone),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 28 passed incl. rebuilt 4/4; every log and view equal to run 12; layer report 82 of 328 trunk nets off M6/M7; 5_3_eco redone after an out-of-memory kill
+14_fixed_trunks,2026-12-27,a3140f3,make signoff from 5_6_repair on run 13's build,14.3,0.0,10.2,0,3,6524,trunks FIXED in the last pass and 4120 nets beside them rerouted; layer report 25 of 328; routing check 3 M3 corner-spacing misses; rebuilt fails (views differ); flow reverted at ca8bf84

@@ -14,62 +14,65 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 The picture is the final layout of the release run, run 12
 (build/flow/6_final.def), drawn by flow/layout_image.py: the six
 soft-buffer macros in two columns, the parity macro in the south-west, and
-the M1 to M7 wiring.
+the M1 to M7 wiring. Run 13 rebuilt the same layout from a clean checkout.
 
 **harq_engine 1.1 is commit c51e6a7**, which holds the flow, the tests and
 the abstract of run 12. The commits after it add run records and
-documents. Its flow routes the clock trunks alone on M6 and M7 before
-every other net and ends with a router pass with no net held (specification
-9.1). Run 12 (`make signoff`) passed every
-sign-off check of the locked limits in both modes but rebuilt, which
-compared the abstract of 1.0 with its own; with run 12's abstract
-committed, `signoff run --release` at c51e6a7 on run 12's build gave
-SIGNOFF PASS with 29 checks passed, the rebuilt and record checks among them. The block is still not closed on every requirement: the
-project's own checks all pass but the layer report, which finds 82 of 328
-clock trunk nets with wire off M6 and M7 beyond the allowance (107 in
-release 1.0) against the long-life rule of trunks on M6 and M7 only. That
-item stands in signoff/pending (section "Open items"). harq_engine 1.0 is
-commit ac22060 (run 10). The RTL is frozen at commit cced4de.
+documents, and one flow change (a3140f3) that run 14 did not sign off and
+that commit ca8bf84 took back. Its flow routes the clock trunks alone on
+M6 and M7 before every other net and ends with a router pass with no net
+held (specification 9.1). Run 13, `make signoff SIGNOFF_ARGS=--record` in
+a clean clone of 406a686 (the flow of c51e6a7) with an empty build/, gave
+SIGNOFF PASS at harq_engine with 28 checks passed, the rebuilt check among
+them: every stage log, view and sign-off figure equals run 12's
+(runs/13_clean_rebuild.rst). The block is still not closed on every
+requirement. The project's own checks all pass but the layer report,
+which finds 82 of 328 clock trunk nets with wire off M6 and M7 beyond the
+allowance (107 in release 1.0) against the long-life rule of trunks on M6
+and M7 only. That item stands in signoff/pending (section "Open items").
+harq_engine 1.0 is commit ac22060 (run 10). The RTL is frozen at commit
+cced4de.
 
 ## Targets and results
 
-The following table gives each target against the measured figure of the
-release run. Run 12 is `make signoff SIGNOFF_ARGS=--record` at commit
-eb340a2 in a clean clone, on a copy of run 10's build: its stages up to the
-global route are those of run 10 (and so of run 09, a clean checkout of
-0b91290 with an empty build/), taken over through their content stamps
-since no input of theirs changed. Every stage from the trunk pass on ran
-anew (runs/12_trunk_route.rst).
+The following table gives each target against the measured figure of run
+13, the clean-checkout rebuild of release 1.1, whose figures equal those of
+run 12, the release run. Run 13 is `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of 406a686 with an empty build/ and an empty HOME; its
+stage 5_3_eco was killed once by the kernel for memory and redone
+(runs/13_clean_rebuild.rst, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 12, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 12, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 12, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 12, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 12, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 12, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 12, `make signoff` (bench, test=workload) |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 13, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 13, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 13, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 13, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 13, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 13, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 13, `make signoff` (bench, test=workload) |
 | Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches | run 10 and run 11 (12 bench runs); also in CI |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`) | run 11 |
-| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 12, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 12, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 12, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10) | run 12, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 12, `make signoff` |
-| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 12, `make signoff` |
-| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 12, `make slvt-share` |
-| Starting utilization | 52% | 52.00% | run 12, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 12, `make outline-check` |
-| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 12, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 12, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 12, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 12, `make four-state four-state-netlist` |
+| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 13, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 13, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 13, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10; 25 in run 14, which failed the routing check) | run 13, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 13, `make signoff` |
+| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 13, `make signoff` |
+| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 13, `make slvt-share` |
+| Starting utilization | 52% | 52.00% | run 13, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 13, `make outline-check` |
+| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 13, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 13, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 13, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 13, `make four-state four-state-netlist` |
 
 The timing report of the release run, at the aging derate in both modes,
 is runs/12_timing_report.rst, and its per-net layer report of the clock
 nets is runs/12_layer_report.rst; both are generated from run 12's reports
 (run 10's stand in runs/10_timing_report.rst and runs/10_layer_report.rst).
+Run 13's layer-report line and sign-off figures equal run 12's, and its
+timing report was not made.
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization
@@ -79,17 +82,19 @@ with the height 1.3 times the width (specification, section 8.1).
 
 - **Clock trunk layers** (the project's layer report, signoff/pending):
   82 of 328 trunk nets keep wire off M6 and M7 beyond the allowance, worst
-  segment 12.09 um (run 12; 107 in run 10). The flow now routes the trunks
-  alone, with M2 to M5 blocked outside a window round each trunk pin, and
-  holds them while the other nets route; that left 25 nets over, all
-  within their pins' windows. The router does not judge corner and
-  end-of-line spacing against held wire, so a last router pass with no net
-  held is needed for sign-off's routing and DRC checks, and it moves some
-  trunks below M6 again (runs/12_trunk_route.rst).
-- Run 12 is not a run from an empty build/: it took over run 10's stages up
-  to the global route through their content stamps (runs/12_trunk_route.rst).
-  A full rebuild of the final commit from an empty build/ was not run in
-  this form; run 09 was one, at 0b91290.
+  segment 12.09 um (runs 12 and 13; 107 in run 10). The flow routes the
+  trunks alone, with M2 to M5 blocked outside a window round each trunk
+  pin, and holds them while the other nets route, which leaves 25 nets
+  over, all within their pins' windows. The router does not judge corner
+  and end-of-line spacing against held wire, so the last router pass
+  routes with no net held. It then restores the tree builder's
+  doubled-spacing rule beside the trunks and moves some of them below M6
+  again (runs/12_trunk_route.rst). A last pass with the trunks as FIXED
+  wire kept all 25 (run 14), but left three corner-spacing misses beside
+  trunks that the router did not report and sign-off's routing check
+  found, so the flow went back (runs/14_fixed_trunks.rst). This is the
+  third well-founded method that has missed the target at the route, and
+  the block is not signed off on it.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).
@@ -127,9 +132,10 @@ platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and KLayout.
 A stage is redone when the content of its scripts or inputs changes. The
 stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
 A clean checkout rebuilt run 07's placement and clock tree byte for byte
-(run 09). Run 09 took about two hours and a half from an empty build/ to
-the end of the own checks on this machine, most of it in detailed routing
-and the two ECO rounds.
+(run 09), and run 13 rebuilt release 1.1 with every stage log and view
+equal to run 12's. Run 13 took 2 h 53 min from an empty build/ to the end
+of the own checks on this machine, with trial router runs sharing it, and
+its stages 8,037 s, most of it in detailed routing and the ECO rounds.
 
 ## Sign-off and own checks
 

@@ -20,8 +20,10 @@ interface document, and the internal design in the specification.
 
 The figures below come from run 12, the release run of harq_engine 1.1,
 unless a section names another run. Run 13 rebuilt that release from a
-clean checkout with the same figures. The block is signed off (SIGNOFF
-PASS in both modes), and section 10 lists what is still open.
+clean checkout with the same figures. Sign-off passes in both modes
+(SIGNOFF PASS), but the block is not signed off, because the project's
+layer report of the clock trunks fails. Section 10 lists what is still
+open.
 
 2 Outline and pins
 ==================

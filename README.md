@@ -25,11 +25,12 @@ held (specification 9.1). Run 13, `make signoff SIGNOFF_ARGS=--record` in
 a clean clone of 406a686 (the flow of c51e6a7) with an empty build/, gave
 SIGNOFF PASS at harq_engine with 28 checks passed, the rebuilt check among
 them: every stage log, view and sign-off figure equals run 12's
-(runs/13_clean_rebuild.rst). The block is still not closed on every
-requirement. The project's own checks all pass but the layer report,
-which finds 82 of 328 clock trunk nets with wire off M6 and M7 beyond the
-allowance (107 in release 1.0) against the long-life rule of trunks on M6
-and M7 only. That item stands in signoff/pending (section "Open items").
+(runs/13_clean_rebuild.rst). **The block is not signed off**, because the
+project's own checks all pass but the layer report, which finds 82 of 328
+clock trunk nets with wire off M6 and M7 beyond the allowance (107 in
+release 1.0) against the long-life rule of trunks on M6 and M7 only.
+Three methods at the route have missed that target, and the item stands
+in signoff/pending with its figure and cause (section "Open items").
 harq_engine 1.0 is commit ac22060 (run 10). The RTL is frozen at commit
 cced4de.
 
@@ -94,7 +95,7 @@ with the height 1.3 times the width (specification, section 8.1).
   trunks that the router did not report and sign-off's routing check
   found, so the flow went back (runs/14_fixed_trunks.rst). This is the
   third well-founded method that has missed the target at the route, and
-  the block is not signed off on it.
+  the block is not signed off.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).

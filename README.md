@@ -88,14 +88,14 @@ with the height 1.3 times the width (specification, section 8.1).
   pin, and holds them while the other nets route, which leaves 25 nets
   over, all within their pins' windows. The router does not judge corner
   and end-of-line spacing against held wire, so the last router pass
-  routes with no net held. It then restores the tree builder's
+  routes with no net held. That pass restores the tree builder's
   doubled-spacing rule beside the trunks and moves some of them below M6
-  again (runs/12_trunk_route.rst). A last pass with the trunks as FIXED
-  wire kept all 25 (run 14), but left three corner-spacing misses beside
-  trunks that the router did not report and sign-off's routing check
-  found, so the flow went back (runs/14_fixed_trunks.rst). This is the
-  third well-founded method that has missed the target at the route, and
-  the block is not signed off.
+  again (runs/12_trunk_route.rst, runs/13_clean_rebuild.rst section 2).
+  A last pass with the trunks as FIXED wire left the count at 25 (run 14),
+  but also three corner-spacing misses beside trunks that the router did
+  not report and sign-off's routing check found, so the flow went back
+  (runs/14_fixed_trunks.rst). This is the third well-founded method that
+  has missed the target at the route, and the block is not signed off.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).

@@ -35,7 +35,9 @@ below are longer than on an idle machine.
 
 Every stage log from the synthesis to 5_6_repair equals run 12's, apart
 from times and memory and one rounded figure of detailed placement
-(HPWL 213441.7 u against 213441.5 u in 4_2_repair and 4_3_shift). The
+(HPWL 213441.7 u against 213441.5 u in 4_2_repair and 4_3_shift), and the
+synthesized netlist differs only in the checkout's path in its source
+attributes. The
 router violations by iteration are the same, the hand-off views equal the
 committed ones byte for byte, and runs/signoff.csv was written again
 unchanged.

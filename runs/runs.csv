@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 12b_release,2026-12-26,c51e6a7,signoff run --release on run 12 build,14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; harq_engine 1.1
 13_clean_rebuild,2026-12-26,406a686,make signoff from an empty build/ (clean clone),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 28 passed incl. rebuilt 4/4; every log and view equal to run 12; layer report 82 of 328 trunk nets off M6/M7; 5_3_eco redone after an out-of-memory kill
 14_fixed_trunks,2026-12-27,a3140f3,make signoff from 5_6_repair on run 13's build,14.3,0.0,10.2,0,3,6524,trunks FIXED in the last pass and 4120 nets beside them rerouted; layer report 25 of 328; routing check 3 M3 corner-spacing misses; rebuilt fails (views differ); flow reverted at ca8bf84
+13b_release,2026-12-27,f527e69,signoff run --release on run 12's build (equal to run 13's),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; layer report still pending

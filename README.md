@@ -25,7 +25,9 @@ held (specification 9.1). Run 13, `make signoff SIGNOFF_ARGS=--record` in
 a clean clone of 406a686 (the flow of c51e6a7) with an empty build/, gave
 SIGNOFF PASS at harq_engine with 28 checks passed, the rebuilt check among
 them: every stage log, view and sign-off figure equals run 12's
-(runs/13_clean_rebuild.rst). **The block is not signed off**, because the
+(runs/13_clean_rebuild.rst). `signoff run --release` at f527e69 on run
+12's build gave SIGNOFF PASS with 29 checks passed, the rebuilt and record
+checks among them. **The block is not signed off**, because the
 project's own checks all pass but the layer report, which finds 82 of 328
 clock trunk nets with wire off M6 and M7 beyond the allowance (107 in
 release 1.0) against the long-life rule of trunks on M6 and M7 only.

@@ -50,7 +50,7 @@ signoff: final views
 TIMING_REPORT_DIR = $(FLOW_DIR)/reports
 
 .PHONY: timing-report
-timing-report: $(LONGLIFE_SDC)
+timing-report: $(LONGLIFE_SDC) $(LONGLIFE_ICG)
 	@for file in $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef; do \
 	  [ -r $$file ] || { echo "timing-report: cannot read $$file"; exit 1; }; \
 	done
@@ -62,6 +62,7 @@ timing-report: $(LONGLIFE_SDC)
 	    echo "openroad flow/timing_report.tcl ($$mode $$corner) > $(TIMING_REPORT_DIR)/$$name.txt"; \
 	    ODB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner \
 	      REPORT=$(TIMING_REPORT_DIR)/$$name.txt FLOW_SDC=$(FLOW_SDC) LONGLIFE_SDC=$(LONGLIFE_SDC) \
+	      ICG_LIBERTY_DIR=$(dir $(LONGLIFE_ICG)) \
 	      $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/timing_report.tcl \
 	      > $(TIMING_REPORT_DIR)/$$name.log 2>&1 \
 	      || { tail -n 20 $(TIMING_REPORT_DIR)/$$name.log; exit 1; }; \

@@ -400,6 +400,19 @@ on top of the 5% OCV (10% on the macros, which have a typical view only);
 a maximum transition of 60 ps on data nets and 35 ps on clock nets at SS;
 and clock nets above the leaf buffers on M6 and M7.
 
+Shift mode holds scan_en at 1, which opens every clock gate through its SE
+pin. In the kit's sequential Liberty the CLK-to-GCLK fall arcs of each ICGx
+cell carry a 'when' condition and the arc that also carries the rise has
+none. With SE or ENA cased to 1, OpenSTA 3.1.0 disables that unconditional
+arc (report_disabled_edges gives "constant SE=1"), so no rising edge leaves
+the gate and every register behind it is unclocked. A second build-time
+script therefore writes a copy of the kit's sequential Liberty in which
+those timing groups have no 'when' or 'sdf_cond'. All three arcs then
+stand in every state, as they do with ENA and SE free in the functional
+mode, whose timing the copy leaves unchanged. The timing report and the
+clock-tree check read the copy and time shift with both test controls
+cased, as sign-off does.
+
 7.3 Derived budgets
 -------------------
 

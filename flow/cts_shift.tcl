@@ -19,13 +19,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 source $script_dir/constraints.tcl
-report_timing_summary "shift as constrained"
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register unclocked here. scan_en is freed for the
-# repair, which then times both the scan and the functional inputs of each
-# flop at the shift period. Setup is read from the SDC as it stands, since
-# a free scan_en also starts false paths into the other clock's flops.
+# The kit's clock gates pass no rising clock edge in OpenSTA with SE cased
+# to 1, and this session reads the kit's Liberty, so scan_en is freed
+# before any timing. The repair then times both the scan and the functional
+# inputs of each flop at the shift period, which holds every path of shift
+# as constrained. Setup is read from the SDC as it stands, since a free
+# scan_en also starts false paths into the other clock's flops. The timing
+# report times shift with scan_en cased, on the long-life set-up's copy of
+# the Liberty.
 unset_case_analysis [get_ports scan_en]
 check_constraints
 

@@ -29,14 +29,17 @@ set condition  [dict get {SS "SS 0.63 V 100 C" TT "TT 0.70 V 25 C" FF "FF 0.77 V
 read_db $::env(ODB)
 
 # One corner in the session. The cells go first, so that the units are ps
-# and fF, and the macros' typical view stands in at every corner.
+# and fF, and the macros' typical view stands in at every corner. The
+# sequential cells come from the long-life set-up's copy, whose clock gates
+# pass the clock with scan_en cased to 1.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set seq_dir $::env(ICG_LIBERTY_DIR)
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 set macro_cells {fakeregfile_128x64 fakeregfile_64x64}
@@ -235,7 +238,7 @@ write_lines [list "" \
   "clocks       $clocks" \
   "constraints  $::env(FLOW_SDC), SIGNOFF_MODE $mode" \
   "long-life    [expr {[info exists ::env(LONGLIFE_SDC)] ? $::env(LONGLIFE_SDC) : {build/longlife/longlife.sdc}}]" \
-  "Liberty      cells at $corner, macros [join $macro_cells { and }] typical only" \
+  "Liberty      cells at $corner (sequential cells from $seq_dir), macros [join $macro_cells { and }] typical only" \
   "" \
   "Paths marked estimate pass a macro pin, whose timing rests on the typical-only" \
   "macro Liberty with the 10% macro derate of the long-life set-up." \
@@ -270,23 +273,6 @@ foreach check $checks {
       report_checks -to $outputs -path_delay $check -format full_clock_expanded -fields $fields -digits 1 >> $report
     }
   }
-}
-
-# ---------------------------------------------------------------- shift, scan_en free
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# so as constrained the gated registers of shift mode are unclocked. Here
-# scan_en is freed, as in the flow's shift hold repair, and the paths that
-# start at it are left out, since it is a constant in this mode.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  write_title "Shift mode with scan_en free"
-  write_summary
-  write_setup_check
-  write_lines {""}
-  write_path_groups
-  write_lines {""}
-  write_port_groups
 }
 
 puts "timing_report: [exec head -n [expr {1 + [llength $checks]}] $report]"

@@ -101,13 +101,14 @@ four-state-selftest:
 # Clock trees
 # ============================================================================
 
-clock-check:
+clock-check: $(LONGLIFE_ICG)
 	@mkdir -p $(CHECKS_DIR)
 	@result=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECKS_DIR)/clock_$${mode}_$${corner}.log; \
 	    CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_MODE=$$mode \
+	      ICG_LIBERTY_DIR=$(dir $(LONGLIFE_ICG)) \
 	      CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS_DIR)/clock_$${mode}_$${corner}.txt \
 	      $(CHECK_OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
 	    status=$$?; $(call verdict,clock-check,$$log) && [ $$status -eq 0 ] || result=1; \
@@ -116,15 +117,15 @@ clock-check:
 	exit $$result
 
 # The copy has its strongest-loaded core_clk buffer replaced by BUFx2.
-clock-check-selftest:
+clock-check-selftest: $(LONGLIFE_ICG)
 	@mkdir -p $(SELFTEST_DIR)
-	@CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CHECK_SDC) CHECK_MODE=func CHECK_CORNER=SS \
+	@CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CHECK_SDC) CHECK_MODE=func CHECK_CORNER=SS ICG_LIBERTY_DIR=$(dir $(LONGLIFE_ICG)) \
 	  CHECK_BREAK_OUT=$(SELFTEST_DIR)/clock_weak.odb \
 	  $(CHECK_OPENROAD) scripts/clock_tree_check.tcl > $(SELFTEST_DIR)/clock_weak_copy.log 2>&1 \
 	  || { tail -n 20 $(SELFTEST_DIR)/clock_weak_copy.log; exit 1; }
 	@grep '^clock-check selftest' $(SELFTEST_DIR)/clock_weak_copy.log
 	@CHECK_DB=$(SELFTEST_DIR)/clock_weak.odb CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_MODE=func \
-	  CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_weak.txt \
+	  ICG_LIBERTY_DIR=$(dir $(LONGLIFE_ICG)) CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_weak.txt \
 	  $(CHECK_OPENROAD) scripts/clock_tree_check.tcl > $(SELFTEST_DIR)/clock_weak.log 2>&1; status=$$?; \
 	victim=$$(cat $(SELFTEST_DIR)/clock_weak.odb.victim); \
 	cat $(SELFTEST_DIR)/clock_weak.txt >> $(SELFTEST_DIR)/clock_weak.log; \
@@ -245,3 +246,16 @@ longlife-selftest:
 	@grep -q '^set aging     0.98$$' $(LONGLIFE_SELFTEST)/aging.tcl \
 	  || { echo "longlife selftest: flow/longlife/longlife.tcl has no 'set aging 1.05' line to change"; exit 1; }
 	$(call longlife_expect_failure,aging,$(LONGLIFE_SELFTEST)/aging.tcl,$(LONGLIFE_KIT),aging derate 0.98 is below 1)
+	@$(call longlife_kit_copy,$(LONGLIFE_SELFTEST)/icg_kit)
+	@rm $(LONGLIFE_SELFTEST)/icg_kit/lib/NLDM/$(LONGLIFE_TIGHT)
+	@sed '0,/when : "(!ENA \* !SE)";/s//when : "(!ENA)";/' $(LONGLIFE_KIT)/lib/NLDM/$(LONGLIFE_TIGHT) \
+	  > $(LONGLIFE_SELFTEST)/icg_kit/lib/NLDM/$(LONGLIFE_TIGHT)
+	@grep -q 'when : "(!ENA)";' $(LONGLIFE_SELFTEST)/icg_kit/lib/NLDM/$(LONGLIFE_TIGHT) \
+	  || { echo "longlife selftest: $(LONGLIFE_TIGHT) has no ICG condition (!ENA * !SE) to change"; exit 1; }
+	@rm -rf $(LONGLIFE_SELFTEST)/icg_out
+	@tclsh flow/longlife/icg_liberty.tcl $(LONGLIFE_SELFTEST)/icg_kit $(LONGLIFE_SELFTEST)/icg_out \
+	  > $(LONGLIFE_SELFTEST)/icg.log 2>&1; status=$$?; \
+	$(call expect_failure,icg_liberty,$(LONGLIFE_SELFTEST)/icg.log,ICGx1_ASAP7_75t_L has GCLK timing conditions)
+	@if ls $(LONGLIFE_SELFTEST)/icg_out/*.lib > /dev/null 2>&1; then \
+	  echo "longlife selftest: the stopped ICG run left output in $(LONGLIFE_SELFTEST)/icg_out"; exit 1; \
+	fi

@@ -98,8 +98,14 @@ if {[info exists ::env(CHECK_BREAK_OUT)] && $::env(CHECK_BREAK_OUT) ne ""} {
 }
 
 # One corner per run, for the Vt flavours that the layout uses. The
-# cell libraries go first, so that time and load units are ps and fF.
+# cell libraries go first, so that time and load units are ps and fF. The
+# sequential cells come from the long-life set-up's copy, whose clock gates
+# pass the clock with scan_en cased to 1.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+if {![info exists ::env(ICG_LIBERTY_DIR)] || ![file isdirectory $::env(ICG_LIBERTY_DIR)]} {
+  fail "ICG_LIBERTY_DIR does not name the long-life set-up's sequential Liberty"
+}
+set seq_dir $::env(ICG_LIBERTY_DIR)
 set flavours {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -112,9 +118,10 @@ foreach inst [$block getInsts] {
 }
 foreach vt [dict keys $flavours] {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    set dir [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
+    set files [lsort [glob -nocomplain $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
     if {[llength $files] == 0} {
-      fail "no $group $vt $corner Liberty in $lib_dir"
+      fail "no $group $vt $corner Liberty in $dir"
     }
     read_liberty [lindex $files 0]
   }
@@ -139,13 +146,6 @@ if {[catch {source $sdc} message]} {
   fail "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register of shift mode without a clock. scan_en
-# is freed for this measurement, and the tree is the same in both states.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 if {$spef ne "" && [file readable $spef]} {
   if {[catch {read_spef $spef} message]} {

@@ -423,11 +423,13 @@ Parasitics and aging    One ASAP7 RC rule set serves both corners. Aging is a fl
                         cell delay, not a model of each cell. The kit has no antenna rules, so none were
                         checked.
 Protocol                The protocol model checks two processes with two faults on one of them, one message in
-                        flight on each link and a one-bit tag, and starts a replay only after the previous
-                        verdict of its process, which is stronger than the decoder's obligation of section 8.
-                        It leaves out the resets and the clock crossing. A one-bit NDI can still alias when a
-                        codeword is lost entirely and the next one loses its beat 0 (specification, section
-                        5.4).
+                        flight on each link, the 2-bit tag, and a decoder that holds two replays and answers
+                        them in any order. It discards every path on which the decoder breaks its obligation
+                        of section 8. Only process 0 has more than one replay awaiting a verdict, because a
+                        later transmission before the verdict needs a fault (an early timer or an encoder
+                        abort). The model leaves out the resets, the clock crossing and the cycle between an
+                        empty replay and its failed verdict. A one-bit NDI can still alias when a codeword is
+                        lost entirely and the next one loses its beat 0 (specification, section 5.4).
 ======================  ======================================================================================
 
 The following table lists what run 12 left open. It stands in

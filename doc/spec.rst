@@ -312,9 +312,12 @@ aborted with its beat 0 lost) and the next one also loses its beat 0.
 Second, the 2-bit replay tag steps at every transmission of a process,
 empty and removed replays included, so the decoder must answer each replay
 before the fourth later transmission of the same process completes
-(interface document, section 4.3). The model checks two processes, two faults on one of
-them, one message in flight on each link and a one-bit tag, and leaves out
-resets and the clock crossing.
+(interface document, section 4.3). The model checks two processes, two
+faults on one of them, one message in flight on each link and the 2-bit
+tag. Its decoder answers replays in any order within that bound, and a
+replay of a process can start while an earlier one awaits its verdict, as
+in the block. It leaves out resets, the clock crossing and the cycle
+between an empty replay and its failed verdict.
 
 6 Clocks, resets and test
 =========================

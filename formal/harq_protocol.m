@@ -11,17 +11,28 @@
 --   Every RV has two beats. Beat 1 of RV0 stands for RV0 beats 1 to 9.
 --   The parity store is one flag per process (all six beats written).
 --   The forward link and the feedback link each hold one message in flight.
---   The replay tag has one bit. With one replay per process awaiting a
---   verdict, a wider tag only removes cases.
+--   A replay holds the number of later transmissions of its process, modulo
+--   4, in place of its 2-bit tag, so a verdict matches when that number is
+--   0. Only this difference to the process's tag decides a verdict, so the
+--   tag values themselves are not kept.
+--   The decoder holds two replays and answers them in any order. It answers
+--   each replay before the fourth later transmission of its process
+--   completes, and a path on which it does not is discarded. It never
+--   answers a replay that ended with an abort.
+--   An empty replay takes its failed verdict as it starts, one cycle early.
 --   Faults (a lost beat or feedback, an encoder abort, an early timer) are
 --   limited to FAULTS on process 0. Process 1 is fault-free and exists to
 --   contend for the link, the replay sequencer, the decoder and the
 --   retransmission slot. A timer that expires with nothing of its process
---   in flight is not a fault.
+--   in flight is not a fault. A timer that expires while the decoder holds
+--   a replay of its process is a fault too, so process 1 never has more
+--   than one replay awaiting a verdict.
 --   A codeword identity is a ghost generation bit per process. The far end
 --   starts a codeword only while nothing is left of the codeword two before
 --   it on that process, unless the receiver has seen a beat of the one
---   before. That is the limit of a one-bit NDI.
+--   before. That is the limit of a one-bit NDI. A replay held by the
+--   decoder does not count, because its own count of later transmissions
+--   tells a verdict for an earlier replay.
 
 const
   PROCS          : 2;
@@ -32,7 +43,7 @@ type
   Pid     : 0 .. PROCS - 1;
   Rv      : 0 .. 3;
   BeatIdx : 0 .. 1;
-  Tag     : 0 .. 1;
+  Later   : 0 .. 3;
   Gen     : 0 .. 1;
 
   TxState : enum { TX_IDLE, TX_SENDING, TX_ACTIVE };
@@ -54,7 +65,6 @@ type
     beat  : BeatIdx;
     ndi   : boolean;
     acked : boolean;
-    tag   : Tag;
     valid : boolean;
     gen   : Gen;
   end;
@@ -75,10 +85,12 @@ type
     gen  : Gen;
   end;
 
+  -- late is a ghost flag, set at the fourth later transmission
   Replay : record
-    pid : Pid;
-    tag : Tag;
-    gen : Gen;
+    pid   : Pid;
+    later : Later;
+    late  : boolean;
+    gen   : Gen;
   end;
 
 var
@@ -93,7 +105,6 @@ var
   waiting         : array [Pid] of Feedback;
 
   replay_queued   : array [Pid] of boolean;
-  outstanding     : array [Pid] of boolean;
   sequencer_busy  : boolean;
   sequencer       : Replay;
   decoder         : array [0 .. DECODER_DEPTH - 1] of Replay;
@@ -141,21 +152,24 @@ begin
          !(retx_busy & retx_pid = p);
 end;
 
-function ReplaysInFlight(p : Pid) : 0 .. DECODER_DEPTH + 1;
-var count : 0 .. DECODER_DEPTH + 1;
+function Held(p : Pid) : boolean;
 begin
-  count := 0;
-  if sequencer_busy & sequencer.pid = p then
-    count := 1;
-  endif;
   for i : 0 .. DECODER_DEPTH - 1 do
     if i < decoder_count then
-      if decoder[i].pid = p then
-        count := count + 1;
-      endif;
+      if decoder[i].pid = p then return true; endif;
     endif;
   endfor;
-  return count;
+  return false;
+end;
+
+function Overdue() : boolean;
+begin
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].late then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function GivenUp(p : Pid) : boolean;
@@ -176,11 +190,6 @@ begin
   if waiting_valid[p] & waiting[p].gen != g then return true; endif;
   if replay_queued[p] & rx[p].gen != g then return true; endif;
   if sequencer_busy & sequencer.pid = p & sequencer.gen != g then return true; endif;
-  for i : 0 .. DECODER_DEPTH - 1 do
-    if i < decoder_count then
-      if decoder[i].pid = p & decoder[i].gen != g then return true; endif;
-    endif;
-  endfor;
   return retx_busy & retx_pid = p & retx_gen != g;
 end;
 
@@ -202,10 +211,10 @@ begin
   endif;
 end;
 
-procedure PopDecoder();
+procedure RemoveDecoder(n : 0 .. DECODER_DEPTH - 1);
 begin
   for i : 0 .. DECODER_DEPTH - 1 do
-    if i < DECODER_DEPTH - 1 then
+    if i >= n & i < DECODER_DEPTH - 1 then
       decoder[i] := decoder[i + 1];
     endif;
   endfor;
@@ -239,6 +248,10 @@ begin
   rx[p].acked := acked;
   if !acked then
     undefine rx[p].ndi;
+  endif;
+
+  -- A queued replay still starts after a release, so it keeps the codeword.
+  if !acked & !replay_queued[p] then
     undefine rx[p].gen;
   endif;
 end;
@@ -250,14 +263,40 @@ begin
     cover "replay in progress aborted" true;
     sequencer_busy := false;
     undefine sequencer;
-    outstanding[p] := false;
   endif;
 end;
 
-procedure Verdict(p : Pid; tag : Tag; pass : boolean; gen : Gen);
+procedure Age(var r : Replay);
 begin
-  if rx[p].state = RX_AWAIT_VERDICT & tag = rx[p].tag & !replay_queued[p] then
-    assert gen = rx[p].gen "verdict taken for another codeword";
+  if r.later = 3 then
+    r.late := true;
+  endif;
+  r.later := (r.later + 1) % 4;
+end;
+
+-- The tag steps at every completed transmission, so every replay of the
+-- process in flight is one transmission older.
+procedure Complete(p : Pid);
+begin
+  if sequencer_busy & sequencer.pid = p then
+    Age(sequencer);
+  endif;
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].pid = p then
+        Age(decoder[i]);
+        cover "verdict held through three later transmissions" decoder[i].later = 3;
+      endif;
+    endif;
+  endfor;
+  replay_queued[p] := true;
+end;
+
+procedure Verdict(p : Pid; r : Replay; pass : boolean);
+begin
+  if rx[p].state = RX_AWAIT_VERDICT & r.later = 0 then
+    assert !r.late "verdict taken for an earlier replay";
+    assert r.gen = rx[p].gen "verdict taken for another codeword";
     QueueFeedback(p, rx[p].rv, !pass);
     if pass then
       passed[p] := rx[p].gen;
@@ -270,6 +309,7 @@ begin
   else
     if rx[p].state = RX_AWAIT_VERDICT then
       cover "verdict dropped while a replay is queued" replay_queued[p];
+      cover "verdict of an earlier replay dropped on its tag" !replay_queued[p];
     endif;
     rx_unexpected := true;
   endif;
@@ -308,8 +348,8 @@ begin
   elsif m.ndi != rx[p].ndi then
     assert m.gen = tx[p].gen "receiver released by a beat of an earlier codeword";
     cover "receiver released by a beat of the next codeword" rx[p].state != RX_IDLE;
-    ReleaseRx(p, false);
     AbortReplay(p);
+    ReleaseRx(p, false);
     rx_unexpected := true;
 
   elsif rx[p].state = RX_IDLE then
@@ -325,7 +365,7 @@ begin
       rx[p].valid := true;
     endif;
     if m.beat = 1 then
-      replay_queued[p] := true;
+      Complete(p);
       rx[p].state := RX_AWAIT_VERDICT;
     else
       rx[p].state := RX_RECEIVING;
@@ -412,7 +452,6 @@ begin
 
     rx[p].state := RX_IDLE;
     rx[p].acked := false;
-    rx[p].tag   := 0;
     rx[p].valid := false;
     undefine rx[p].rv;
     undefine rx[p].beat;
@@ -422,7 +461,6 @@ begin
     waiting_valid[p] := false;
     undefine waiting[p];
     replay_queued[p] := false;
-    outstanding[p]   := false;
     undefine passed[p];
     seen[p] := true;
   endfor;
@@ -582,22 +620,22 @@ rule "replay sent to the decoder"
   sequencer_busy & decoder_count < DECODER_DEPTH
 ==>
 begin
+  assert !sequencer.late "replay ended after the fourth later transmission";
   decoder[decoder_count] := sequencer;
   decoder_count := decoder_count + 1;
   sequencer_busy := false;
   undefine sequencer;
 end;
 
-ruleset pass : boolean do
+ruleset n : 0 .. DECODER_DEPTH - 1; pass : boolean do
   rule "decoder verdict"
-    decoder_count > 0
+    n < decoder_count
   ==>
   var v : Replay;
   begin
-    v := decoder[0];
-    PopDecoder();
-    outstanding[v.pid] := false;
-    Verdict(v.pid, v.tag, pass, v.gen);
+    v := decoder[n];
+    RemoveDecoder(n);
+    Verdict(v.pid, v, pass);
   end;
 endruleset;
 
@@ -608,20 +646,25 @@ endruleset;
 ruleset p : Pid do
 
   rule "replay starts"
-    !sequencer_busy & replay_queued[p] & !outstanding[p]
+    !sequencer_busy & replay_queued[p]
   ==>
+  var r : Replay;
   begin
     replay_queued[p] := false;
-    rx[p].tag := 1 - rx[p].tag;
+    r.pid   := p;
+    r.later := 0;
+    r.late  := false;
+    r.gen   := rx[p].gen;
+    if rx[p].state = RX_IDLE & !rx[p].acked then
+      undefine rx[p].gen;
+    endif;
     if rx[p].valid then
+      cover "replay starts while an earlier one awaits a verdict" Held(p);
       sequencer_busy := true;
-      sequencer.pid  := p;
-      sequencer.tag  := rx[p].tag;
-      sequencer.gen  := rx[p].gen;
-      outstanding[p] := true;
+      sequencer      := r;
     else
       cover "empty replay" true;
-      Verdict(p, rx[p].tag, false, rx[p].gen);
+      Verdict(p, r, false);
     endif;
   end;
 
@@ -633,8 +676,9 @@ ruleset p : Pid do
     if !GivenUp(p) then
       Fault(p);
     endif;
+    cover "replay goes on after the receive timer"
+      replay_queued[p] | (sequencer_busy & sequencer.pid = p);
     ReleaseRx(p, false);
-    AbortReplay(p);
   end;
 
   rule "acknowledgement window ends"
@@ -669,8 +713,8 @@ endruleset;
 invariant "no drop counted without a fault"
   faults > 0 | (!rx_unexpected & !fb_unexpected);
 
-invariant "one replay per process awaits a verdict"
-  forall p : Pid do ReplaysInFlight(p) = (outstanding[p] ? 1 : 0) endforall;
+assume "decoder answers before the fourth later transmission"
+  !Overdue();
 
 cover "both processes await a verdict"
   rx[0].state = RX_AWAIT_VERDICT & rx[1].state = RX_AWAIT_VERDICT;

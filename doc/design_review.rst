@@ -60,9 +60,9 @@ DR-9   minor     A lost ACK made the far end resend to an idle       An idle pro
                                                                                                                          answer. make model (protocol).
 DR-10  minor     A core reset alone restored the configuration       Configuration lives in the APB domain, and the      test=core_reset: core resets in traffic with a random
                  defaults.                                           shadow is reloaded over the handshake before any    configuration, and every replayed row is checked against
-                                                                     beat is taken.                                      it. test=reset_sweep: a replay is checked after a second
-                                                                                                                         core reset at every other cycle of the 140 after a
-                                                                                                                         release, across the transfer loop.
+                                                                     beat is taken.                                      it. test=reset_sweep: a replay is checked after a core
+                                                                                                                         reset in each core_clk cycle of the first transfer loop
+                                                                                                                         after a release, and of the loop after it.
 DR-11  minor     A core reset in mid-codeword misaligned the         enc_beat on the encoder interface. A beat out of    test=core_reset: a reset at minimum length in
                  encoder stream.                                     sequence aborts the codeword and is counted.        mid-codeword while the encoder goes on. test=transmit:
                                                                                                                          skipped, repeated and early beat 0.

@@ -1729,10 +1729,32 @@
     enc_valid = 1'b0;
   endtask
 
+  // core reset at minimum length, a set time after an apb_clk edge
+  // The transfer loop moves on apb_clk edges, and a count of core_clk edges from one would
+  // slip by a cycle whenever an apb_clk period holds eleven of them. A time on a core_clk
+  // edge would race that edge, so it is moved a quarter period on. The synchronizers also
+  // see an apb_clk edge that falls on a core_clk edge as coming after it.
+  task automatic core_reset_after_apb(int edges, realtime delay, string what);
+    realtime target;
+    realtime phase;
+    repeat (edges) @(posedge apb_clk);
+    target = $realtime + delay;
+    phase  = target - core_period * $floor(target / core_period);
+    if (phase > 0.4995 * core_period && phase < 0.5005 * core_period) target += 0.25 * core_period;
+    #(target - $realtime);
+    inputs_ignored = 1;
+    core_rst_n     = 1'b0;
+    note($sformatf("core reset for %0.1f ns, %s", 16.0 * core_period, what));
+    decoder_flush();
+    for (int q = 0; q < PROCESSES; q++) far_rx_pending[q] = 0;
+    encoder_drop = 1;
+    #(16.0 * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic test_reset_sweep();
     int   offset;
     int   pid;
-    int   reference;
     logic [31:0] base;
     logic [31:0] step;
 
@@ -1769,34 +1791,50 @@
     pid = 0;
     quick_check(pid, "after resets from a random state");
 
-    // core reset in each cycle of the first loop after a release, then of the loops that follow
-    for (offset = 0; offset < 140; offset += 2) begin
-      core_reset(16.0 * core_period, 1'b1);
-      if (offset < 40) begin
-        cycles(offset);
-      end else begin
+    // core reset in each core_clk cycle of the first loop after a release
+    // The first reset comes just after an acknowledge rises, so the core misses it and the
+    // APB side closes that loop after the release. Every pass then sees the same first loop,
+    // from the apb_clk edge on which that acknowledge falls. Each of its six apb_clk cycles
+    // is swept from one core_clk cycle before the edge to nine after.
+    for (int apb_edge = 0; apb_edge < 6; apb_edge++) begin
+      for (int delay = -1; delay < 10; delay++) begin
+        core_reset(16.0 * core_period, 1'b1);
         while (!enc_ready) @(negedge core_clk);
-        cycles(offset - 40);
+        core_reset_after_apb(6, 0.5 * core_period, "at an acknowledge");
+        core_reset_after_apb(apb_edge + 1, apb_period + delay * core_period,
+                             $sformatf("%0d cycles from apb_clk edge %0d of the first loop", delay, apb_edge));
+        recover_core("core reset sweep");
+        pid = (pid + 1) % PROCESSES;
+        quick_check(pid, $sformatf("core reset %0d cycles from apb_clk edge %0d of the first loop", delay, apb_edge));
       end
-      core_reset(16.0 * core_period, 1'b1);
-      recover_core("core reset sweep");
-      pid = (pid + 1) % PROCESSES;
-      quick_check(pid, $sformatf("core reset %0d cycles into the loop", offset));
     end
 
-    // APB reset in each cycle of the loop, with the shadow kept by the core
-    for (offset = 0; offset < 120; offset += 3) begin
+    // core reset in each core_clk cycle of the loop after the first
+    for (int apb_edge = 0; apb_edge < 6; apb_edge++) begin
+      for (int delay = -1; delay < 10; delay++) begin
+        core_reset(16.0 * core_period, 1'b1);
+        while (!enc_ready) @(negedge core_clk);
+        core_reset_after_apb(apb_edge + 1, apb_period + delay * core_period,
+                             $sformatf("%0d cycles from apb_clk edge %0d of a later loop", delay, apb_edge));
+        recover_core("core reset sweep");
+        pid = (pid + 1) % PROCESSES;
+        quick_check(pid, $sformatf("core reset %0d cycles from apb_clk edge %0d of a later loop", delay, apb_edge));
+      end
+    end
+
+    // APB reset in each apb_clk cycle of two loops, with the shadow kept by the core
+    for (offset = 0; offset < 12; offset++) begin
       program_config(base, step, 300, 500);
       core_reset(16.0 * core_period, 1'b1);
       while (!enc_ready) @(negedge core_clk);
       shadow_from_apb();
-      cycles(offset);
+      repeat (offset + 1) @(posedge apb_clk);
       apb_reset(8.0 * apb_period, 1'b0);
-      apb_reset_readout($sformatf("APB reset %0d cycles after the shadow load", offset), 1'b0);
+      apb_reset_readout($sformatf("APB reset %0d apb_clk cycles after the shadow load", offset), 1'b0);
       note($sformatf("APB reset at offset %0d: CORE_READY in answered read %0d", offset, readout_answers));
       recover_core("APB reset sweep");
       pid = (pid + 1) % PROCESSES;
-      quick_check(pid, $sformatf("APB reset %0d cycles after the shadow load", offset));
+      quick_check(pid, $sformatf("APB reset %0d apb_clk cycles after the shadow load", offset));
     end
 
     // both at minimum length, overlapping at different offsets

@@ -162,22 +162,18 @@ if {$kind eq "timing"} {
     }
     lappend rst {*}[code_block $port_lines]
 
-    lappend rst {*}[heading "Shift mode with scan_en free" =]
-    lappend rst {*}[paragraph "In shift mode as constrained the clock gates pass no clock, so the reports time\
-        shift a second time with scan_en free and its own paths left out. The figures of\
-        that section are listed below."]
-    set free_lines {}
-    foreach corner {SS TT FF} {
-        set lines [dict get $sessions "shift $corner"]
-        set start [lsearch -regexp $lines {^[0-9]+ Shift mode with scan_en free$}]
-        if {$start < 0} { fail "timing_shift_$corner.txt has no scan_en free section" }
-        foreach line [lrange $lines [expr {$start + 3}] end] {
-            if {[regexp {^(setup|hold) +wns|^check_setup} $line]} {
-                lappend free_lines "shift $corner  $line"
-            }
-        }
+    lappend rst {*}[heading "Shift mode" =]
+    lappend rst {*}[paragraph "Shift mode is timed with scan_en and scan_mode cased to 1. The sessions read\
+        the sequential cells from the long-life set-up's copy of the kit's Liberty, whose\
+        clock gates pass the clock with SE cased (specification, section 7.2). Each\
+        session names its Liberty as follows."]
+    set liberty_lines {}
+    foreach key [dict keys $sessions] {
+        set line [lsearch -inline -regexp [dict get $sessions $key] {^Liberty +}]
+        if {$line eq ""} { fail "timing_[join $key _].txt names no Liberty" }
+        lappend liberty_lines [format "%-11s %s" $key [regsub {^Liberty +} $line {}]]
     }
-    lappend rst {*}[code_block $free_lines]
+    lappend rst {*}[code_block $liberty_lines]
 }
 
 # ============================================================================

@@ -170,7 +170,6 @@ class RxProcess:
         self.tag = 0
         self.timer = 0
         self.queued = False
-        self.outstanding = False
 
 
 class Receiver:
@@ -211,7 +210,6 @@ class Receiver:
         if self.active is not None and self.active.pid == pid:
             self.active.aborted = True
             self.active = None
-            self.processes[pid].outstanding = False
 
     # beats on rx_*
     def beat(self, pid, rv, beat, ndi, erased, weight, llrs):
@@ -264,6 +262,7 @@ class Receiver:
             shift = rotation(self.config.rot_base, self.config.rot_step, rv, beat)
             self.buffer.combine(pid, row, place_beat(llrs, weight, shift))
         if beat == last_beat(rv):
+            process.tag = (process.tag + 1) % 4
             process.queued = True
             process.state = RX_AWAIT_VERDICT
             process.timer = 0
@@ -278,16 +277,14 @@ class Receiver:
         for step in range(1, PROCESSES + 1):
             pid = (self.last_served + step) % PROCESSES
             process = self.processes[pid]
-            if not process.queued or process.outstanding:
+            if not process.queued:
                 continue
             self.last_served = pid
             process.queued = False
-            process.tag = (process.tag + 1) % 4
             rows = self.buffer.valid_rows(pid)
             if not rows:
-                self._take_verdict(pid, process.tag, False)
+                self.verdict(pid, process.tag, False)
                 return Replay(pid, process.tag, [])
-            process.outstanding = True
             self.active = Replay(pid, process.tag, rows)
             return self.active
         return None
@@ -297,13 +294,9 @@ class Receiver:
         self.active = None
 
     def verdict(self, pid, tag, passed):
-        """Verdict on vrd_*. It answers the one replay of the process without a verdict."""
-        self.processes[pid].outstanding = False
-        self._take_verdict(pid, tag, passed)
-
-    def _take_verdict(self, pid, tag, passed):
+        """Verdict on vrd_*, taken when the process awaits one and the tag matches."""
         process = self.processes[pid]
-        if process.state != RX_AWAIT_VERDICT or tag != process.tag or process.queued:
+        if process.state != RX_AWAIT_VERDICT or tag != process.tag:
             self.counters.count("rx_unexpected")
             return
         self._feedback(pid, process.rv, not passed)
@@ -323,9 +316,10 @@ class Receiver:
             process.timer = max(0, process.timer - cycles)
             if process.timer:
                 continue
+            # An expiry does not abort a queued or running replay of the process.
+            # Its verdict comes to an IDLE process later and is dropped.
             if process.state in (RX_AWAIT_RETX, RX_RECEIVING):
                 self._release(pid, False)
-                self._abort_replay(pid)
                 self.counters.count("rx_released")
             elif process.state == RX_IDLE:
                 process.acked = False
@@ -558,6 +552,61 @@ def _check_cases():
     tx.encoder_beat(0, 0)
     tx.encoder_beat(3, 0)
     expect("TX_ABORTED", (counters.tx_aborted, tx.processes[0].state), (1, TX_IDLE))
+
+    # replays behind a held verdict
+    counters = Counters()
+    rx = Receiver(config, counters)
+
+    def transmission(pid, rv, ndi):
+        for b in range(RV_LAYOUT[rv][1]):
+            rx.beat(pid, rv, b, ndi, False, 4, ones)
+
+    transmission(0, 0, 1)
+    first = rx.start_replay()
+    rx.replay_sent()
+    transmission(0, 0, 0)
+    tags = []
+    for rv in range(1, 4):
+        replay = rx.start_replay()
+        tags.append(replay.tag if replay else None)
+        rx.replay_sent()
+        transmission(0, rv, 0)
+    expect("B's RV0 to RV2 replays with A's verdict held", tags, [2, 3, 0])
+    expect("B's RV3 queued with A's tag", (rx.processes[0].queued, rx.processes[0].tag), (True, first.tag))
+
+    # A's verdict after the wrap
+    rx.verdict(0, first.tag, True)
+    expect("A's verdict taken for B's RV3", rx.feedback_out(), [Feedback(0, 3, False, 0)])
+    replay = rx.start_replay()
+    rx.replay_sent()
+    rx.verdict(0, replay.tag, False)
+    expect("B's RV3 replay sent, its verdict dropped",
+           (len(replay.rows), counters.rx_unexpected, rx.feedback_out()), (16, 1, []))
+
+    # two transmissions, one replay
+    transmission(1, 0, 1)
+    transmission(1, 1, 1)
+    replay = rx.start_replay()
+    expect("RV0 and RV1 in one replay", ([row for row, _ in replay.rows], replay.tag), (list(range(12)), 2))
+    rx.replay_sent()
+    expect("no second replay", rx.start_replay(), None)
+
+    # removed replay steps the tag
+    transmission(2, 0, 1)
+    transmission(2, 0, 0)
+    replay = rx.start_replay()
+    expect("tag after a removed replay", replay.tag, 2)
+    rx.replay_sent()
+    expect("removed replay not sent", rx.start_replay(), None)
+
+    # timer leaves the replay running
+    transmission(3, 0, 1)
+    replay = rx.start_replay()
+    rx.beat(3, 1, 0, 1, False, 4, ones)
+    released = counters.rx_released
+    rx.tick(config.rx_timeout)
+    expect("timer release", (rx.processes[3].state, counters.rx_released - released), (RX_IDLE, 1))
+    expect("replay not aborted", (rx.active is replay, replay.beats()[-1][3]), (True, False))
     return cases
 
 

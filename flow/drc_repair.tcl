@@ -55,14 +55,14 @@ foreach net $trunks {
 
 # The router misses corner-spacing faults between a fixed trunk and a net
 # that it reroutes beside it (3 on M3 in run 14, 15 on M2 to M4 in trial A
-# of run 13), but it keeps the plain spacing from an obstruction. Each
-# trunk shape on M2 to M5 is therefore covered by an obstruction grown so
-# that the plain spacing from it exceeds the reach of the corner,
-# end-of-line and end-to-end rules: 14 nm on M2 and M3 (18 + 14 > 31 nm
-# end to end), 24 nm on M4 and M5 (24 + 24 >= 48 nm end-of-line keep-out).
-# The obstructions count as wire of the layer's minimum width, so that the
+# of run 13, and no other kind of fault), but it keeps the plain spacing
+# from an obstruction. Each trunk shape on M2 to M5 is therefore covered by
+# an obstruction grown so that a neighbour kept at the plain spacing from
+# it, even diagonally, stands clear of the corner rule: 8 + 18 / sqrt(2) >
+# 20 nm on M2 and M3, 24 + 24 / sqrt(2) > 40 nm on M4 and M5. The
+# obstructions count as wire of the layer's minimum width, so that the
 # router keeps the plain spacing from them and not that of wide metal.
-set keepout_layers {M2 14 M3 14 M4 24 M5 24}
+set keepout_layers {M2 8 M3 8 M4 24 M5 24}
 set keepouts {}
 foreach net $trunks {
   foreach box [wire_layer_boxes [$net getWire] [dict keys $keepout_layers]] {
@@ -89,13 +89,37 @@ puts "drc_repair: [llength $beside] nets beside the trunks routed again"
 foreach net $beside {
   odb::dbWire_destroy [$net getWire]
 }
-detailed_route -output_drc $flow_dir/5_6_repair_keepout_drc.rpt -verbose 1
+set keepout_report $flow_dir/5_6_repair_keepout_drc.rpt
+detailed_route -output_drc $keepout_report -verbose 1
 puts "drc_repair: [detailed_route_num_drvs] router violations with the keep-outs"
 check_trunks $trunks $trunk_layout
 
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+
+# A net still in a fault is routed again from scratch in the next pass,
+# since a route squeezed round a keep-out can leave the router no repair
+# once the trunk beside it is fixed.
+set channel [open $keepout_report]
+set faulty [dict create]
+foreach line [split [read $channel] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    dict set faulty $name 1
+  }
+}
+close $channel
+set trunk_names [lmap net $trunks {$net getName}]
+set rerouted 0
+foreach name [dict keys $faulty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $name in $trunk_names || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "drc_repair: $rerouted nets in faults with the keep-outs routed again"
 
 # ============================================================================
 # Pass without the keep-outs

@@ -238,10 +238,10 @@ VIEWS_DIR     = $(FLOW_DIR)/views
 $(FLOW_STAMPS)/finish.sha: FORCE $(LONGLIFE_SDC) $(LONGLIFE_TCL)
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS),)
 
-# Last router passes with the trunks as fixed wire, first round keep-outs
-# on the trunk wire, then without them (flow/drc_repair.tcl).
+# A last router pass with no net held, so that the router's own check
+# sees the trunks too (flow/drc_repair.tcl).
 $(FLOW_STAMPS)/drc_repair.sha: FORCE $(LONGLIFE_TCL)
-	$(call content_stamp,flow/drc_repair.tcl flow/trunk_fix.tcl flow/trunk_route.tcl flow/corners.tcl flow/supplies.tcl $(LONGLIFE_TCL),)
+	$(call content_stamp,flow/drc_repair.tcl flow/corners.tcl flow/supplies.tcl $(LONGLIFE_TCL),)
 
 $(FLOW_DIR)/5_6_repair.odb: $(FLOW_DIR)/5_5_eco.odb $(FLOW_STAMPS)/drc_repair.sha
 	$(call openroad_stage,flow/drc_repair.tcl,5_6_repair,$(ROUTE_THREADS))

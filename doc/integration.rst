@@ -19,8 +19,10 @@ ports, the register map and the behaviour at the ports are given in the
 interface document, and the internal design in the specification.
 
 The figures below come from run 12, the release run of harq_engine 1.1,
-unless a section names another run. Run 13 rebuilt that release from a
-clean checkout with the same figures. Sign-off passes in both modes
+unless a section names another run. Runs 13 and 16 rebuilt that layout
+from clean checkouts with the same figures, run 16 as release 1.2, whose
+changes lie in the timing report, the tests and the models and leave the
+layout and the views as they were. Sign-off passes in both modes
 (SIGNOFF PASS), but the block is not signed off, because the project's
 layer report of the clock trunks fails. Section 10 lists what is still
 open.
@@ -432,15 +434,17 @@ Protocol                The protocol model checks two processes with two faults 
                         lost entirely and the next one loses its beat 0 (specification, section 5.4).
 ======================  ======================================================================================
 
-The following table lists what run 12 left open. It stands in
+The following table lists what release 1.2 leaves open. It stands in
 signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Run 12                                                          Limit
+Item                            Runs 12, 13 and 16                                              Limit
 ==============================  ==============================================================  ==============
 Clock trunks on M6 and M7       82 of 328 trunk nets keep wire off M6 and M7 beyond the         none off
                                 allowance, worst segment 12.09 um (the project's layer
-                                report; 107 in run 10, runs/12_trunk_route.rst; run 13
-                                the same; 25 in run 14, which sign-off's routing check
-                                failed, runs/14_fixed_trunks.rst)
+                                report; 107 in run 10, runs/12_trunk_route.rst; 25 in run
+                                14, which sign-off's routing check failed,
+                                runs/14_fixed_trunks.rst; keep-outs round the fixed trunks
+                                left router violations in run 15,
+                                runs/15_shift_and_keepouts.rst)
 ==============================  ==============================================================  ==============

@@ -538,6 +538,10 @@ therefore routed in a pass of their own before any other net
   wire, so a last router pass after the ECO rounds (flow/drc_repair.tcl)
   routes with no net held. It reroutes some trunk wire below M6 again
   (82 of 328 trunk nets off the trunk layers in run 12, 25 before it).
+  With the trunks held as FIXED wire in that pass the router also misses
+  corner-spacing faults beside them (run 14), and with keep-out
+  obstructions round the fixed trunk wire it leaves faults beside two
+  trunk stubs that it cannot repair (run 15).
 
 A trunk net thus reaches each of its pins by a via stack and a short stub
 inside the pin's window. Where the windows of two pins of one net meet,

@@ -16,3 +16,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 13_clean_rebuild,2026-12-26,406a686,make signoff from an empty build/ (clean clone),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 28 passed incl. rebuilt 4/4; every log and view equal to run 12; layer report 82 of 328 trunk nets off M6/M7; 5_3_eco redone after an out-of-memory kill
 14_fixed_trunks,2026-12-27,a3140f3,make signoff from 5_6_repair on run 13's build,14.3,0.0,10.2,0,3,6524,trunks FIXED in the last pass and 4120 nets beside them rerouted; layer report 25 of 328; routing check 3 M3 corner-spacing misses; rebuilt fails (views differ); flow reverted at ca8bf84
 13b_release,2026-12-27,f527e69,signoff run --release on run 12's build (equal to run 13's),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; layer report still pending
+15_shift_report,2026-12-27,67d7bef,make timing-report on run 12's final layout,14.2,0.0,9.7,,,6524,shift sessions on the long-life set-up's ICG Liberty copy with scan_en cased: check_setup clean (6312 unconstrained endpoints before); shift setup +595.9 ps at SS and hold +9.7 ps at FF as sign-off; func unchanged
+15a_keepouts,2026-12-27,67d7bef,5_6_repair on run 12's ECO database (stopped),,,,,8,,trunks FIXED with 14/24 nm keep-outs on M2-M5 and 4123 nets beside them rerouted: 4 faults at two trunk stubs; pass without keep-outs stalled at 8 router violations; 0 trunks moved (25 over)
+15b_keepouts,2026-12-27,c98261f,5_6_repair on run 12's ECO database (stopped),,,,,11,,keep-outs 8 nm on M2/M3 and the 4 nets in faults routed afresh: pass without keep-outs stalled at 9 to 24 router violations; flow returned to release 1.1's last pass at 0c05cd5
+16_release,2026-12-27,0c05cd5,make signoff from an empty build/ (clean clone of 0014045 fast-forwarded to 0c05cd5 before 5_6_repair),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 28 passed incl. rebuilt 4/4; every stage log and view equal to run 12's but 4_3_shift's dropped report; DRC seeds 2 and 3 pass; layer report 82 of 328 (FAIL); timing report shift check_setup clean
+16b_release,2026-12-27,0c05cd5,signoff run --release on run 16's build,14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; layer report still pending

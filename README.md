@@ -11,71 +11,67 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final layout of the release run, run 12
-(build/flow/6_final.def), drawn by flow/layout_image.py: the six
-soft-buffer macros in two columns, the parity macro in the south-west, and
-the M1 to M7 wiring. Run 13 rebuilt the same layout from a clean checkout.
+The picture is the final layout of run 12 (build/flow/6_final.def), drawn
+by flow/layout_image.py: the six soft-buffer macros in two columns, the
+parity macro in the south-west, and the M1 to M7 wiring. Runs 13 and 16
+rebuilt the same layout from clean checkouts.
 
-**harq_engine 1.1 is commit c51e6a7**, which holds the flow, the tests and
-the abstract of run 12. The commits after it add run records and
-documents, and one flow change (a3140f3) that run 14 did not sign off and
-that commit ca8bf84 took back. Its flow routes the clock trunks alone on
-M6 and M7 before every other net and ends with a router pass with no net
-held (specification 9.1). Run 13, `make signoff SIGNOFF_ARGS=--record` in
-a clean clone of 406a686 (the flow of c51e6a7) with an empty build/, gave
-SIGNOFF PASS at harq_engine with 28 checks passed, the rebuilt check among
-them: every stage log, view and sign-off figure equals run 12's
-(runs/13_clean_rebuild.rst). `signoff run --release` at f527e69 on run
-12's build gave SIGNOFF PASS with 29 checks passed, the rebuilt and record
-checks among them. **The block is not signed off**, because the
-project's own checks all pass but the layer report, which finds 82 of 328
-clock trunk nets with wire off M6 and M7 beyond the allowance (107 in
-release 1.0) against the long-life rule of trunks on M6 and M7 only.
-Three methods at the route have missed that target, and the item stands
-in signoff/pending with its figure and cause (section "Open items").
-harq_engine 1.0 is commit ac22060 (run 10). The RTL is frozen at commit
-cced4de.
+**harq_engine 1.2 is commit 0c05cd5**, which holds the flow, the tests and
+the models of run 16. Against release 1.1 it times shift mode in the
+timing report and the clock-tree check with scan_en cased, on a build-time
+copy of the kit's sequential Liberty whose clock gates pass the clock
+(specification, section 7.2), sweeps the core reset over every core_clk
+cycle of the transfer loop in test=reset_sweep, and models the decoder's
+verdict obligation as the interface document states it. Its layout is
+release 1.1's. Run 16 is `make signoff SIGNOFF_ARGS=--record` from a
+clean clone with an empty build/ (runs/16_release.rst). **The block is not
+signed off**, because the project's own checks all pass but the layer
+report, which finds 82 of 328 clock trunk nets with wire off M6 and M7
+beyond the allowance (107 in release 1.0) against the long-life rule of
+trunks on M6 and M7 only. Four methods at the route have missed that
+target, the last with keep-outs round the fixed trunks (run 15), and the
+item stands in signoff/pending with its figure and cause (section "Open
+items"). harq_engine 1.1 is commit c51e6a7 (runs 12 and 13) and 1.0 is
+commit ac22060 (run 10). The RTL is frozen at commit cced4de.
 
 ## Targets and results
 
 The following table gives each target against the measured figure of run
-13, the clean-checkout rebuild of release 1.1, whose figures equal those of
-run 12, the release run. Run 13 is `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of 406a686 with an empty build/ and an empty HOME; its
-stage 5_3_eco was killed once by the kernel for memory and redone
-(runs/13_clean_rebuild.rst, section 1).
+16, the clean-checkout sign-off of release 1.2, whose figures equal those
+of runs 12 and 13 (runs/16_release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 13, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 13, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 13, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 13, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 13, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 13, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 13, `make signoff` (bench, test=workload) |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 16, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 16, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 16, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 16, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 16, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
 | Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches | run 10 and run 11 (12 bench runs); also in CI |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`) | run 11 |
-| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 13, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 13, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 13, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10; 25 in run 14, which failed the routing check) | run 13, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 13, `make signoff` |
-| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 13, `make signoff` |
-| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 13, `make slvt-share` |
-| Starting utilization | 52% | 52.00% | run 13, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 13, `make outline-check` |
-| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 13, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 13, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 13, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 13, `make four-state four-state-netlist` |
+| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 16, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 16, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 16, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10; 25 in runs 14 and 15, which gave no layout for sign-off) | run 16, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 16, `make signoff` |
+| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 16, `make signoff` |
+| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 16, `make slvt-share` |
+| Starting utilization | 52% | 52.00% | run 16, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 16, `make outline-check` |
+| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 16, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 16, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 16, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 16, `make four-state four-state-netlist` |
 
 The timing report of the release run, at the aging derate in both modes,
-is runs/12_timing_report.rst, and its per-net layer report of the clock
-nets is runs/12_layer_report.rst; both are generated from run 12's reports
-(run 10's stand in runs/10_timing_report.rst and runs/10_layer_report.rst).
-Run 13's layer-report line and sign-off figures equal run 12's, and its
-timing report was not made.
+is runs/16_timing_report.rst, and its per-net layer report of the clock
+nets is runs/16_layer_report.rst; both are generated from run 16's reports
+(run 12's stand in runs/12_timing_report.rst and runs/12_layer_report.rst,
+where shift mode was not yet timed with scan_en cased). The shift sessions
+give check_setup clean and sign-off's shift figures, +595.9 ps of setup
+at SS and +9.7 ps of hold at FF.
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization
@@ -96,13 +92,31 @@ with the height 1.3 times the width (specification, section 8.1).
   A last pass with the trunks as FIXED wire left the count at 25 (run 14),
   but also three corner-spacing misses beside trunks that the router did
   not report and sign-off's routing check found, so the flow went back
-  (runs/14_fixed_trunks.rst). This is the third well-founded method that
-  has missed the target at the route, and the block is not signed off.
+  (runs/14_fixed_trunks.rst). A last stage that kept the trunks FIXED and
+  covered their M2 to M5 wire with keep-outs sized from the corner rule,
+  then routed without them, kept the trunks as routed but left 8 to 11
+  router violations beside two trunk stubs that the router could not
+  repair (run 15). This is the fourth well-founded method that has missed
+  the target, and the block is not signed off. Of the 25 nets that the
+  trunk pass leaves over, 11 have a pin under an M6 strap pair and 18 two
+  pins within 2 um, so the next attempt lies in the clock tree and its
+  placement (runs/15_shift_and_keepouts.rst, section 3).
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).
 - Timing through the macros, their power and the IR drop rest on the
   typical-only fakeregfile Liberty (doc/integration.rst, section 10).
+- Known weaknesses: the ECO's count of misses includes the fanout limit;
+  the proof of mutant 8 assumes a common start state, and the proofs and
+  the Murphi models run outside CI; VSS IR drop is 2.93% against 3%; the
+  power split of the integration notes is run 10's; sign-off's DRC samples
+  36 of 154 windows; test=reset_sweep sweeps one kind of first loop after
+  a release, and nothing in the bench checks which states it reaches; the
+  testbench's model keeps one replay for each completed transmission where
+  the RTL keeps one queued bit, and whether a bench run drives two
+  completions before a replay starts was not checked; the
+  reference model takes a replay's rows when the replay starts, where the
+  interface document reads them at each read.
 
 ## RTL freeze
 
@@ -127,7 +141,7 @@ platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and KLayout.
 | `make copy-views` | Copies the LEF and the three Liberty views into views/, where they are committed and sign-off's rebuilt check compares them |
 | `make timing-report` | Setup at SS, hold at FF and both at TT in both modes on the final layout's extraction, one session each, into build/flow/reports/ |
 | `make checks` | The project's own measurements on the final layout: scan shift, four-state (RTL and netlist), clock tree (SS, TT and FF, func and shift), trunk layers, SLVT, outline |
-| `make checks-selftest` | Each own check, and the long-life set-up, on a broken copy, where it must fail |
+| `make checks-selftest` | Each own check, and the long-life set-up with its clock-gate Liberty copy, on a broken copy, where it must fail |
 | `make model` | The two Murphi models (outside CI) |
 | `make equiv` | Proofs that mutants 8 and 24 change no port (SBY, smtbmc z3, about an hour, outside CI) |
 | `make equiv-selftest` | Each proof's miter on a mutant that changes the ports, where it must fail |
@@ -135,10 +149,11 @@ platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and KLayout.
 A stage is redone when the content of its scripts or inputs changes. The
 stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
 A clean checkout rebuilt run 07's placement and clock tree byte for byte
-(run 09), and run 13 rebuilt release 1.1 with every stage log and view
-equal to run 12's. Run 13 took 2 h 53 min from an empty build/ to the end
-of the own checks on this machine, with trial router runs sharing it, and
-its stages 8,037 s, most of it in detailed routing and the ECO rounds.
+(run 09), and runs 13 and 16 rebuilt release 1.1's layout with every stage
+log and view equal to run 12's. Run 16 took 3 h 16 min from an empty
+build/ to the end of the own checks on this machine, with trial router
+runs and CI sharing it, and its stages 10,394 s, most of it in detailed
+routing and the ECO rounds.
 
 ## Sign-off and own checks
 

@@ -23,8 +23,13 @@ copy of the kit's sequential Liberty whose clock gates pass the clock
 (specification, section 7.2), sweeps the core reset over every core_clk
 cycle of the transfer loop in test=reset_sweep, and models the decoder's
 verdict obligation as the interface document states it. Its layout is
-release 1.1's. Run 16 is `make signoff SIGNOFF_ARGS=--record` from a
-clean clone with an empty build/ (runs/16_release.rst). **The block is not
+release 1.1's. Run 16, `make signoff SIGNOFF_ARGS=--record` from a clean
+clone with an empty build/, gave SIGNOFF PASS at harq_engine with 28
+checks passed, the rebuilt check among them, and `signoff run --release`
+on its build gave SIGNOFF PASS with 29. Its make began at 0014045, whose
+last router stage was a trial, and the checkout was fast-forwarded to
+0c05cd5 before that stage, the only one whose inputs differ, ran
+(runs/16_release.rst). **The block is not
 signed off**, because the project's own checks all pass but the layer
 report, which finds 82 of 328 clock trunk nets with wire off M6 and M7
 beyond the allowance (107 in release 1.0) against the long-life rule of

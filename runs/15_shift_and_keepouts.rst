@@ -112,6 +112,42 @@ faults that were left, and the stage stops on them, so neither trial gave
 a layout for sign-off. The flow went back to release 1.1's last pass
 (commit 0c05cd5), and the fourth method has missed the target too.
 
+A diagnostic run of trial 15b's stage, which wrote the database after the
+keep-outs were deleted and reported the pass without them, found that
+pass's faults at exactly the boxes of the keep-out pass, each with one net
+as its only source:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:net18156
+   	bbox = (85.9270, 123.3000) - (85.9640, 123.3180) on Layer M2
+   violation type: Metal Spacing
+   	srcs: net:net18156
+   	bbox = (85.9270, 123.2820) - (85.9640, 123.2920) on Layer M2
+
+The database held no obstruction by then, which points to the router's
+second call in the same session still judging the keep-outs that its
+first call had read. If so, the stage's second pass never saw the layout
+without them, and the method was not judged as written. The same pass
+was then run in a new openroad session on the saved database (12
+threads, at most 10 iterations). It found 14 violations in its first
+iteration and 0 in its second, and moved no trunk, which leaves 25 trunk
+nets over the allowance:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 0.
+   fresh: violations 0
+   fresh: moved trunks 0
+
+That result came at the end of the session. Sign-off's routing and DRC
+checks were not run on it, and the flow was not changed. The next attempt
+makes the pass without keep-outs a stage of its own, in a new session on
+the saved database, and judges its layout with sign-off's routing check
+and DRC at three seeds.
+
 3 Trunk nets over the allowance after the trunk pass
 ====================================================
 

@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 15b_keepouts,2026-12-27,c98261f,5_6_repair on run 12's ECO database (stopped),,,,,11,,keep-outs 8 nm on M2/M3 and the 4 nets in faults routed afresh: pass without keep-outs stalled at 9 to 24 router violations; flow returned to release 1.1's last pass at 0c05cd5
 16_release,2026-12-27,0c05cd5,make signoff from an empty build/ (clean clone of 0014045 fast-forwarded to 0c05cd5 before 5_6_repair),14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 28 passed incl. rebuilt 4/4; every stage log and view equal to run 12's but 4_3_shift's dropped report; DRC seeds 2 and 3 pass; layer report 82 of 328 (FAIL); timing report shift check_setup clean
 16b_release,2026-12-27,0c05cd5,signoff run --release on run 16's build,14.2,0.0,9.7,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt 4/4 and record; layer report still pending
+15c_fresh_pass,2026-12-27,c98261f,pass without keep-outs in a new session on 15b's saved database (diagnostic),,,,,0,,0 router violations after 14 in the first iteration; 0 trunks moved (25 over); sign-off routing and DRC not run; the same pass in 15b's session saw the deleted keep-outs

@@ -102,7 +102,10 @@ with the height 1.3 times the width (specification, section 8.1).
   then routed without them, kept the trunks as routed but left 8 to 11
   router violations beside two trunk stubs that the router could not
   repair (run 15). This is the fourth well-founded method that has missed
-  the target, and the block is not signed off. Of the 25 nets that the
+  the target, and the block is not signed off. A diagnostic run then
+  showed that pass still judging the deleted keep-outs within its
+  session; the same pass in a new session ended with 0 router violations
+  and no trunk moved (25 over), which sign-off has not yet judged. Of the 25 nets that the
   trunk pass leaves over, 11 have a pin under an M6 strap pair and 18 two
   pins within 2 um, so the next attempt lies in the clock tree and its
   placement (runs/15_shift_and_keepouts.rst, section 3).

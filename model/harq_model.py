@@ -25,6 +25,7 @@ RX_AWAIT_RETX = "AWAIT_RETX"
 TX_IDLE = "IDLE"
 TX_SENDING = "SENDING"
 TX_ACTIVE = "ACTIVE"
+TX_HELD = "HELD"
 
 
 # ============================================================================
@@ -224,6 +225,12 @@ class Receiver:
         if not acked:
             process.ndi = None
 
+    def _give_up(self, pid):
+        """Release unacknowledged. Queued replays go unsent, a running one is left alone."""
+        self._release(pid, False)
+        self.processes[pid].queued = []
+        self.counters.count("rx_released")
+
     def _abort_replay(self, pid):
         self.processes[pid].queued = []
         if self.active is not None and self.active.pid == pid:
@@ -262,9 +269,8 @@ class Receiver:
 
         # a beat of the next codeword gives this one up
         if ndi != process.ndi:
-            self._release(pid, False)
+            self._give_up(pid)
             self._abort_replay(pid)
-            self.counters.count("rx_released")
             self.counters.count("rx_unexpected")
             return
 
@@ -328,8 +334,7 @@ class Receiver:
             process.state = RX_AWAIT_RETX
             process.timer = self.config.rx_timeout
         else:
-            self._release(pid, False)
-            self.counters.count("rx_released")
+            self._give_up(pid)
 
     def tick(self, cycles=1):
         for pid, process in enumerate(self.processes):
@@ -338,11 +343,9 @@ class Receiver:
             process.timer = max(0, process.timer - cycles)
             if process.timer:
                 continue
-            # An expiry does not abort a queued or running replay of the process.
-            # Its verdict comes to an IDLE process later and is dropped.
+            # The verdict of a running replay then finds the process IDLE and is dropped.
             if process.state in (RX_AWAIT_RETX, RX_RECEIVING):
-                self._release(pid, False)
-                self.counters.count("rx_released")
+                self._give_up(pid)
             elif process.state == RX_IDLE:
                 process.acked = False
                 process.ndi = None
@@ -365,8 +368,6 @@ class TxProcess:
 @dataclass
 class Retransmission:
     pid: int
-    rv: int
-    ndi: int
     beats: list
 
 
@@ -399,10 +400,20 @@ class Transmitter:
                 return pid
         return None
 
+    def _cancel(self, pid):
+        """Drop the queued retransmission, and its second beat if the first is out."""
+        self.processes[pid].queued = False
+        if self.retransmission is not None and self.retransmission.pid == pid:
+            self.retransmission = None
+
     def _abort(self, pid):
+        # A SENDING or ACTIVE process is held for TX_TIMEOUT, so a late ACK of the
+        # aborted codeword is dropped rather than taken for a later codeword with its NDI.
         process = self.processes[pid]
-        process.state = TX_IDLE
-        process.queued = False
+        if process.state in (TX_SENDING, TX_ACTIVE):
+            process.state = TX_HELD
+            process.timer = self.config.tx_timeout
+        self._cancel(pid)
         self.counters.count("tx_aborted")
 
     def encoder_beat(self, beat, data):
@@ -437,7 +448,7 @@ class Transmitter:
             self.counters.count("fb_unexpected")
         elif process.state == TX_ACTIVE and not nack and rv <= process.rv:
             process.state = TX_IDLE
-            process.queued = False
+            self._cancel(pid)
         elif process.state == TX_ACTIVE and not process.queued and nack and rv == process.rv:
             self._nack_last(pid)
         else:
@@ -464,24 +475,28 @@ class Transmitter:
                 self.last_served = pid
                 first = 2 * process.rv - 2
                 beats = [(pid, process.rv, b, process.ndi, self.parity[pid][first + b]) for b in (0, 1)]
-                self.retransmission = Retransmission(pid, process.rv, process.ndi, beats)
+                self.retransmission = Retransmission(pid, beats)
                 return self.retransmission
         return None
 
     def retransmission_second_beat(self):
-        """Second beat of the running retransmission, withheld once its process moved on."""
+        """Second beat of the running retransmission, or None once it was cancelled."""
         retx = self.retransmission
+        if retx is None:
+            return None
         self.retransmission = None
         process = self.processes[retx.pid]
-        if not (process.state == TX_ACTIVE and process.queued and
-                process.rv == retx.rv and process.ndi == retx.ndi):
-            return None
         process.queued = False
         process.timer = self.config.tx_timeout
         return retx.beats[1]
 
     def tick(self, cycles=1):
         for pid, process in enumerate(self.processes):
+            if process.state == TX_HELD:
+                process.timer = max(0, process.timer - cycles)
+                if process.timer == 0:
+                    process.state = TX_IDLE
+                continue
             if process.state != TX_ACTIVE or process.queued or process.timer == 0:
                 continue
             process.timer = max(0, process.timer - cycles)
@@ -580,10 +595,95 @@ def _check_cases():
     tx.feedback(0, 1, False, 1)
     expect("ACK releases", tx.processes[0].state, TX_IDLE)
 
-    # encoder abort and a retransmission withheld
+    # encoder abort holds the process
     tx.encoder_beat(0, 0)
     tx.encoder_beat(3, 0)
-    expect("TX_ABORTED", (counters.tx_aborted, tx.processes[0].state), (1, TX_IDLE))
+    expect("TX_ABORTED", (counters.tx_aborted, tx.processes[0].state), (1, TX_HELD))
+
+    # an ACK between the two beats of a retransmission
+    counters = Counters()
+    short = Config(tx_timeout=1)
+    tx = Transmitter(short, counters)
+
+    def codeword(first, last, base):
+        return [tx.encoder_beat(b, base + b) for b in range(first, last + 1)]
+
+    codeword(0, 15, 100)
+    tx.tick()
+    tx.next_retransmission()
+    tx.feedback(0, 0, False, 1)
+    codeword(0, 15, 200)
+    tx.feedback(0, 0, False, 0)
+    codeword(0, 15, 300)
+    tx.tick()
+    expect("second beat dropped at the ACK", tx.retransmission_second_beat(), None)
+    retx = tx.next_retransmission()
+    expect("codeword two NDI toggles later sends its own RV1",
+           retx.beats if retx else None, [(0, 1, 0, 1, 310), (0, 1, 1, 1, 311)])
+
+    # two aborts between the beats of a retransmission
+    tx = Transmitter(short, counters)
+    codeword(0, 13, 100)
+    tx.tick()
+    tx.next_retransmission()
+    second = tx.encoder_beat(0, 200)
+    tx.tick()
+    codeword(1, 7, 200)
+    third = tx.encoder_beat(0, 300)
+    codeword(1, 15, 300)
+    tx.tick()
+    expect("aborted codeword sends nothing more", tx.retransmission_second_beat(), None)
+    expect("second codeword on 1, third on 0 after its hold", (second[0], third[0]), (1, 0))
+    retx = tx.next_retransmission()
+    expect("third codeword sends its own RV1",
+           retx.beats if retx else None, [(0, 1, 0, 0, 310), (0, 1, 1, 0, 311)])
+
+    # late ACK of an aborted codeword
+    counters = Counters()
+    tx = Transmitter(Config(tx_timeout=0xFFFF), counters)
+    codeword(0, 12, 100)
+    tx.tick(40)
+    second = tx.encoder_beat(0, 200)
+    codeword(1, 3, 200)
+    third = tx.encoder_beat(0, 300)
+    codeword(1, 15, 300)
+    expect("aborted codewords held",
+           ([p.state for p in tx.processes[:3]], counters.tx_aborted), ([TX_HELD, TX_HELD, TX_ACTIVE], 2))
+    expect("new codewords on the lowest idle processes", (second, third), ((1, 0, 0, 1, 200), (2, 0, 0, 1, 300)))
+    tx.feedback(0, 0, False, 1)
+    expect("ACK for a held process dropped", (counters.fb_unexpected, tx.processes[0].state), (1, TX_HELD))
+    tx.feedback(2, 0, True, 1)
+    expect("NACK queues the third codeword's RV1", (tx.processes[2].queued, tx.processes[2].rv), (True, 1))
+    tx.tick(0xFFFE)
+    held = tx.processes[0].state
+    tx.tick()
+    expect("held for TX_TIMEOUT", (held, tx.processes[0].state), (TX_HELD, TX_IDLE))
+    codeword(0, 9, 400)
+    tx.feedback(0, 0, False, 1)
+    expect("ACK of the aborted codeword dropped on its NDI",
+           (counters.fb_unexpected, tx.processes[0].state, tx.processes[0].ndi), (2, TX_ACTIVE, 0))
+
+    # TX_TIMEOUT 0 holds for one cycle
+    tx = Transmitter(Config(tx_timeout=0), counters)
+    codeword(0, 4, 100)
+    codeword(2, 2, 100)
+    held = tx.processes[0].state
+    tx.tick()
+    expect("TX_TIMEOUT 0 acts as 1", (held, tx.processes[0].state), (TX_HELD, TX_IDLE))
+
+    # no idle process for the beat 0 of an abort
+    counters = Counters()
+    tx = Transmitter(Config(tx_timeout=5), counters)
+    for k in range(7):
+        codeword(0, 15, 100 * k)
+    codeword(0, 4, 700)
+    dropped = codeword(0, 2, 800)
+    expect("beat 0 and the beats after it dropped",
+           (dropped, counters.tx_aborted, tx.processes[7].state), ([None] * 3, 1, TX_HELD))
+    expect("enc_ready 0 while no process is idle", tx.ready(), False)
+    tx.tick(5)
+    expect("next codeword once the held process is idle",
+           (tx.ready(), tx.encoder_beat(0, 900)), (True, (7, 0, 0, 0, 900)))
 
     # replays behind a held verdict
     counters = Counters()
@@ -593,21 +693,26 @@ def _check_cases():
         for b in range(RV_LAYOUT[rv][1]):
             rx.beat(pid, rv, b, ndi, False, 4, ones)
 
-    transmission(0, 0, 1)
-    first = rx.start_replay()
-    rx.replay_sent()
-    transmission(0, 0, 0)
-    tags = []
-    for rv in range(1, 4):
-        replay = rx.start_replay()
-        tags.append(replay.tag if replay else None)
+    def held_verdict(pid):
+        """A's RV0 replayed with its verdict held, then B's RV0 to RV3, all but RV3 replayed."""
+        transmission(pid, 0, 1)
+        first = rx.start_replay()
         rx.replay_sent()
-        transmission(0, rv, 0)
+        transmission(pid, 0, 0)
+        tags = []
+        for rv in range(1, 4):
+            replay = rx.start_replay()
+            tags.append(replay.tag if replay else None)
+            rx.replay_sent()
+            transmission(pid, rv, 0)
+        return first.tag, tags
+
+    first_tag, tags = held_verdict(0)
     expect("B's RV0 to RV2 replays with A's verdict held", tags, [2, 3, 0])
-    expect("B's RV3 queued with A's tag", (bool(rx.processes[0].queued), rx.processes[0].tag), (True, first.tag))
+    expect("B's RV3 queued with A's tag", (bool(rx.processes[0].queued), rx.processes[0].tag), (True, first_tag))
 
     # A's verdict after the wrap
-    rx.verdict(0, first.tag, True)
+    rx.verdict(0, first_tag, True)
     expect("A's verdict taken for B's RV3", rx.feedback_out(), [Feedback(0, 3, False, 0)])
     replay = rx.start_replay()
     rx.replay_sent()
@@ -647,6 +752,92 @@ def _check_cases():
     rx.tick(config.rx_timeout)
     expect("timer release", (rx.processes[3].state, counters.rx_released - released), (RX_IDLE, 1))
     expect("replay not aborted", (rx.active is replay, replay.beats()[-1][3]), (True, False))
+
+    # a timer release in RECEIVING removes the queued replays
+    counters = Counters()
+    rx = Receiver(config, counters)
+    transmission(1, 0, 1)
+    other = rx.start_replay()
+    transmission(2, 0, 1)
+    rx.beat(2, 1, 0, 1, False, 4, ones)
+    rx.tick(config.rx_timeout)
+    expect("release with a replay queued", (rx.processes[2].state, counters.rx_released), (RX_IDLE, 1))
+    expect("other process's replay whole", sent_rows(other.beats()), list(range(10)))
+    rx.replay_sent()
+    expect("queued replay removed unsent", rx.start_replay(), None)
+
+    # timer release: running replay kept, the one behind it removed
+    counters = Counters()
+    rx = Receiver(config, counters)
+    transmission(3, 0, 1)
+    running = rx.start_replay()
+    transmission(3, 1, 1)
+    rx.beat(3, 2, 0, 1, False, 4, ones)
+    rx.tick(config.rx_timeout)
+    beats = running.beats()
+    expect("running replay sent whole", (sent_rows(beats), beats[-1][2:]), (list(range(13)), (True, False)))
+    rx.replay_sent()
+    unexpected = counters.rx_unexpected
+    rx.verdict(3, running.tag, False)
+    expect("its verdict dropped", (counters.rx_unexpected - unexpected, rx.feedback_out()), (1, []))
+    expect("replay queued behind it removed", rx.start_replay(), None)
+
+    # a beat of the next codeword aborts the running replay and removes the queued one
+    counters = Counters()
+    rx = Receiver(config, counters)
+    transmission(3, 0, 1)
+    running = rx.start_replay()
+    head = running.read()[0]
+    transmission(3, 1, 1)
+    rx.beat(3, 2, 0, 0, False, 4, ones)
+    expect("other NDI: abort beat after row 0", (head, running.beats()), (0, [(0, 0, True, True)]))
+    rx.replay_sent()
+    expect("other NDI: queued replay removed", (rx.start_replay(), counters.rx_released), (None, 1))
+
+    # a timer release in AWAIT_RETX after a late verdict
+    counters = Counters()
+    rx = Receiver(config, counters)
+    transmission(4, 0, 1)
+    late = rx.start_replay()
+    rx.replay_sent()
+    transmission(4, 0, 0)
+    rx.start_replay()
+    rx.replay_sent()
+    transmission(1, 0, 1)
+    other = rx.start_replay()
+    for rv in range(3):
+        transmission(4, rv, 1)
+    rx.verdict(4, late.tag, False)
+    expect("late fail taken for RV2",
+           (rx.feedback_out(), rx.processes[4].state), ([Feedback(4, 2, True, 1)], RX_AWAIT_RETX))
+    rx.tick(config.rx_timeout)
+    expect("release in AWAIT_RETX", (rx.processes[4].state, counters.rx_released), (RX_IDLE, 1))
+    other.beats()
+    rx.replay_sent()
+    expect("three queued replays removed", rx.start_replay(), None)
+
+    # a failed verdict at RV3 removes the queued replays, and a running one is sent whole
+    counters = Counters()
+    rx = Receiver(config, counters)
+    first_tag, _ = held_verdict(5)
+    rx.verdict(5, first_tag, False)
+    expect("A's fail taken for B's RV3",
+           (rx.feedback_out(), rx.processes[5].state, counters.rx_released), ([Feedback(5, 3, True, 0)], RX_IDLE, 1))
+    expect("B's RV3 replay removed unsent", rx.start_replay(), None)
+
+    counters = Counters()
+    rx = Receiver(config, counters)
+    first_tag, _ = held_verdict(6)
+    running = rx.start_replay()
+    rx.verdict(6, first_tag, False)
+    expect("A's fail taken while B's RV3 replay runs", rx.feedback_out(), [Feedback(6, 3, True, 0)])
+    beats = running.beats()
+    expect("RV3 replay sent whole after the release",
+           (sent_rows(beats), beats[-1][2:]), (list(range(16)), (True, False)))
+    rx.replay_sent()
+    unexpected = counters.rx_unexpected
+    rx.verdict(6, running.tag, False)
+    expect("RV3 verdict dropped", (counters.rx_unexpected - unexpected, rx.feedback_out()), (1, []))
 
     # rows combined while a replay is under way are read with it
     counters = Counters()

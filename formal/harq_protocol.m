@@ -9,7 +9,8 @@
 --
 -- Abstractions and limits of this model:
 --   Every RV has two beats. Beat 1 of RV0 stands for RV0 beats 1 to 9.
---   The parity store is one flag per process (all six beats written).
+--   The parity store is written in two steps, the two beats of RV1 and
+--   then the rest, so RV1 can go out before the encoder has finished.
 --   The forward link and the feedback link each hold one message in flight.
 --   A replay holds the number of later transmissions of its process, modulo
 --   4, in place of its 2-bit tag, so a verdict matches when that number is
@@ -24,45 +25,65 @@
 --   completes, and a path on which it does not is discarded. It never
 --   answers a replay that ended with an abort.
 --   An empty replay takes its failed verdict as it starts, one cycle early.
---   Faults (a lost beat or feedback, an encoder abort, an early timer) are
---   limited to FAULTS on process 0. Process 1 is fault-free and exists to
---   contend for the link, the replay sequencer, the decoder and the
---   retransmission slot. A timer that expires with nothing of its process
---   in flight is not a fault. A timer that expires while the decoder holds
---   a replay of its process is a fault too, so process 1 never has more
---   than one replay awaiting a verdict.
---   A codeword identity is a ghost generation bit per process. The far end
---   starts a codeword only while nothing is left of the codeword two before
---   it on that process, unless the receiver has seen a beat of the one
---   before. That is the limit of a one-bit NDI. A replay held by the
---   decoder does not count, because its own count of later transmissions
---   tells a verdict for an earlier replay.
+--   Faults (a lost beat or feedback, an early timer) are limited to
+--   process 0, and encoder aborts may hit either process. Both share the
+--   budget FAULTS. Process 1 has no other fault and exists to contend for
+--   the link, the replay sequencer, the decoder and the retransmission
+--   slot. A timer that expires with nothing of its process in flight is not
+--   a fault. A timer that expires while the decoder holds a replay of its
+--   process is a fault too, so process 1 never has more than one replay
+--   awaiting a verdict.
+--   TX_TIMEOUT is taken to exceed the link's round trip. A HELD process
+--   therefore goes IDLE once nothing of the process is left on the links,
+--   in the receiver's feedback register or in the replay path, and an
+--   earlier expiry is a fault. A pending second beat does not hold it.
+--   A codeword identity is a ghost age per process: the number of codewords
+--   started on the process since, saturating at 3. A check against the
+--   current codeword (age 0) is exact, and two ages of 3 compare equal.
+--   The far end starts a codeword only while our receiver holds nothing of
+--   the codeword before the last one, unless it has seen a beat of the last
+--   one. That is the receive side's limit of a one-bit NDI. Its queued
+--   replays and the replay in progress count, and a replay held by the
+--   decoder does not, because its own count of later transmissions tells a
+--   verdict for an earlier replay. Nothing else holds back a new codeword,
+--   so late feedback and pending second beats are left to the block.
+--   CANCEL_RETX, HOLD_ABORTED and RELEASE_CLEARS_QUEUE select the block's
+--   behaviour. Each set to false gives the earlier behaviour: a pending
+--   second beat waits for a free slot whatever happened to its codeword, an
+--   aborted process is free at once, and only a beat of another codeword
+--   removes the queued replays of a released process.
 
 const
-  PROCS          : 2;
-  FAULTS         : 2;
-  DECODER_DEPTH  : 2;
-  QUEUE_DEPTH    : 4;
+  PROCS                : 2;
+  FAULTS               : 2;
+  DECODER_DEPTH        : 2;
+  QUEUE_DEPTH          : 4;
+  AGES                 : 4;
+
+  CANCEL_RETX          : true;
+  HOLD_ABORTED         : true;
+  RELEASE_CLEARS_QUEUE : true;
 
 type
   Pid     : 0 .. PROCS - 1;
   Rv      : 0 .. 3;
   BeatIdx : 0 .. 1;
   Later   : 0 .. 3;
-  Gen     : 0 .. 1;
+  Age     : 0 .. AGES - 1;
+  Parity  : 0 .. 2;
   Queued  : 0 .. QUEUE_DEPTH;
 
-  TxState : enum { TX_IDLE, TX_SENDING, TX_ACTIVE };
+  TxState : enum { TX_IDLE, TX_SENDING, TX_ACTIVE, TX_HELD };
   RxState : enum { RX_IDLE, RX_RECEIVING, RX_AWAIT_VERDICT, RX_AWAIT_RETX };
 
+  -- parity 1 holds RV1's two beats, parity 2 all six
   TxProcess : record
     state  : TxState;
     rv     : Rv;
     queued : boolean;
-    parity : boolean;
+    parity : Parity;
     next   : BeatIdx;
     ndi    : boolean;
-    gen    : Gen;
   end;
 
   RxProcess : record
@@ -72,7 +93,7 @@ type
     ndi   : boolean;
     acked : boolean;
     valid : boolean;
-    gen   : Gen;
+    age   : Age;
   end;
 
   LinkBeat : record
@@ -80,7 +101,7 @@ type
     rv   : Rv;
     beat : BeatIdx;
     ndi  : boolean;
-    gen  : Gen;
+    age  : Age;
   end;
 
   Feedback : record
@@ -88,7 +109,7 @@ type
     rv   : Rv;
     nack : boolean;
     ndi  : boolean;
-    gen  : Gen;
+    age  : Age;
   end;
 
   -- late is a ghost flag, set at the fourth later transmission
@@ -96,7 +117,7 @@ type
     pid   : Pid;
     later : Later;
     late  : boolean;
-    gen   : Gen;
+    age   : Age;
   end;
 
 var
@@ -120,12 +141,12 @@ var
   retx_pid        : Pid;
   retx_rv         : Rv;
   retx_ndi        : boolean;
-  retx_gen        : Gen;
+  retx_age        : Age;
 
   rx_unexpected   : boolean;
   fb_unexpected   : boolean;
 
-  passed          : array [Pid] of Gen;
+  passed          : array [Pid] of Age;
   seen            : array [Pid] of boolean;
   faults          : 0 .. FAULTS;
 
@@ -144,18 +165,24 @@ begin
   faults := faults + 1;
 end;
 
-function Quiet(p : Pid) : boolean;
+-- Something of the process is on a link, in the feedback register or in
+-- the replay path.
+function InFlight(p : Pid) : boolean;
 begin
-  if link_valid & link.pid = p then return false; endif;
-  if feedback_valid & feedback.pid = p then return false; endif;
+  if link_valid & link.pid = p then return true; endif;
+  if feedback_valid & feedback.pid = p then return true; endif;
   for i : 0 .. DECODER_DEPTH - 1 do
     if i < decoder_count then
-      if decoder[i].pid = p then return false; endif;
+      if decoder[i].pid = p then return true; endif;
     endif;
   endfor;
-  return !waiting_valid[p] & replay_queued[p] = 0 &
-         !(sequencer_busy & sequencer.pid = p) &
-         !(retx_busy & retx_pid = p);
+  return waiting_valid[p] | replay_queued[p] > 0 |
+         (sequencer_busy & sequencer.pid = p);
+end;
+
+function Quiet(p : Pid) : boolean;
+begin
+  return !InFlight(p) & !(retx_busy & retx_pid = p);
 end;
 
 function Held(p : Pid) : boolean;
@@ -180,30 +207,48 @@ end;
 
 function GivenUp(p : Pid) : boolean;
 begin
-  return Quiet(p) & (tx[p].state = TX_IDLE | tx[p].gen != rx[p].gen);
+  return Quiet(p) &
+         (tx[p].state = TX_IDLE | tx[p].state = TX_HELD | rx[p].age != 0);
 end;
 
--- Something is left of the codeword before the last one on the process
+-- The receiver holds something of the codeword before the last one
 function Stale(p : Pid) : boolean;
-var g : Gen;
 begin
-  g := tx[p].gen;
-  if (rx[p].state != RX_IDLE | rx[p].acked) & rx[p].gen != g & !seen[p] then
+  if (rx[p].state != RX_IDLE | rx[p].acked) & rx[p].age != 0 & !seen[p] then
     return true;
   endif;
-  if link_valid & link.pid = p & link.gen != g then return true; endif;
-  if feedback_valid & feedback.pid = p & feedback.gen != g then return true; endif;
-  if waiting_valid[p] & waiting[p].gen != g then return true; endif;
-  if replay_queued[p] > 0 & rx[p].gen != g then return true; endif;
-  if sequencer_busy & sequencer.pid = p & sequencer.gen != g then return true; endif;
-  return retx_busy & retx_pid = p & retx_gen != g;
+  if replay_queued[p] > 0 & rx[p].age != 0 then return true; endif;
+  return sequencer_busy & sequencer.pid = p & sequencer.age != 0;
+end;
+
+procedure Older(var age : Age);
+begin
+  if age < AGES - 1 then
+    age := age + 1;
+  endif;
+end;
+
+-- A new codeword makes every ghost of the process one codeword older.
+procedure AgeProcess(p : Pid);
+begin
+  if link_valid & link.pid = p then Older(link.age); endif;
+  if feedback_valid & feedback.pid = p then Older(feedback.age); endif;
+  if waiting_valid[p] then Older(waiting[p].age); endif;
+  if !isundefined(rx[p].age) then Older(rx[p].age); endif;
+  if sequencer_busy & sequencer.pid = p then Older(sequencer.age); endif;
+  for i : 0 .. DECODER_DEPTH - 1 do
+    if i < decoder_count then
+      if decoder[i].pid = p then Older(decoder[i].age); endif;
+    endif;
+  endfor;
+  if retx_busy & retx_pid = p then Older(retx_age); endif;
 end;
 
 -- ============================================================================
 -- Links
 -- ============================================================================
 
-procedure SendBeat(p : Pid; rv : Rv; beat : BeatIdx; ndi : boolean; gen : Gen; lost : boolean);
+procedure SendBeat(p : Pid; rv : Rv; beat : BeatIdx; ndi : boolean; age : Age; lost : boolean);
 begin
   if lost then
     Fault(p);
@@ -213,7 +258,7 @@ begin
     link.rv    := rv;
     link.beat  := beat;
     link.ndi   := ndi;
-    link.gen   := gen;
+    link.age   := age;
   endif;
 end;
 
@@ -243,7 +288,7 @@ begin
   waiting[p].rv    := rv;
   waiting[p].nack  := nack;
   waiting[p].ndi   := rx[p].ndi;
-  waiting[p].gen   := rx[p].gen;
+  waiting[p].age   := rx[p].age;
 end;
 
 procedure ReleaseRx(p : Pid; acked : boolean);
@@ -254,11 +299,15 @@ begin
   rx[p].acked := acked;
   if !acked then
     undefine rx[p].ndi;
-  endif;
+    if RELEASE_CLEARS_QUEUE then
+      cover "queued replay removed by a release" replay_queued[p] > 0;
+      replay_queued[p] := 0;
+    endif;
 
-  -- A queued replay still starts after a release, so it keeps the codeword.
-  if !acked & replay_queued[p] = 0 then
-    undefine rx[p].gen;
+    -- A queued replay reads the codeword's age as it starts.
+    if replay_queued[p] = 0 then
+      undefine rx[p].age;
+    endif;
   endif;
 end;
 
@@ -272,7 +321,7 @@ begin
   endif;
 end;
 
-procedure Age(var r : Replay);
+procedure AgeReplay(var r : Replay);
 begin
   if r.later = 3 then
     r.late := true;
@@ -285,12 +334,12 @@ end;
 procedure Complete(p : Pid);
 begin
   if sequencer_busy & sequencer.pid = p then
-    Age(sequencer);
+    AgeReplay(sequencer);
   endif;
   for i : 0 .. DECODER_DEPTH - 1 do
     if i < decoder_count then
       if decoder[i].pid = p then
-        Age(decoder[i]);
+        AgeReplay(decoder[i]);
         cover "verdict held through three later transmissions" decoder[i].later = 3;
       endif;
     endif;
@@ -304,10 +353,10 @@ procedure Verdict(p : Pid; r : Replay; pass : boolean);
 begin
   if rx[p].state = RX_AWAIT_VERDICT & r.later = 0 then
     assert !r.late "verdict taken for an earlier replay";
-    assert r.gen = rx[p].gen "verdict taken for another codeword";
+    assert r.age = rx[p].age "verdict taken for another codeword";
     QueueFeedback(p, rx[p].rv, !pass);
     if pass then
-      passed[p] := rx[p].gen;
+      passed[p] := rx[p].age;
       ReleaseRx(p, true);
     elsif rx[p].rv < 3 then
       rx[p].state := RX_AWAIT_RETX;
@@ -327,7 +376,7 @@ procedure ReceiveBeat(m : LinkBeat; erased : boolean);
 var p : Pid;
 begin
   p := m.pid;
-  if m.gen = tx[p].gen then
+  if m.age = 0 then
     seen[p] := true;
   endif;
 
@@ -337,7 +386,7 @@ begin
     rx[p].rv    := 0;
     rx[p].beat  := 0;
     rx[p].ndi   := m.ndi;
-    rx[p].gen   := m.gen;
+    rx[p].age   := m.age;
     rx[p].valid := !erased;
     undefine rx[p].acked;
     AbortReplay(p);
@@ -354,7 +403,7 @@ begin
 
   -- The far end has moved to the next codeword, so this one is given up.
   elsif m.ndi != rx[p].ndi then
-    assert m.gen = tx[p].gen "receiver released by a beat of an earlier codeword";
+    assert m.age = 0 "receiver released by a beat of an earlier codeword";
     cover "receiver released by a beat of the next codeword" rx[p].state != RX_IDLE;
     AbortReplay(p);
     ReleaseRx(p, false);
@@ -365,7 +414,7 @@ begin
 
   elsif m.rv > rx[p].rv |
         (rx[p].state = RX_RECEIVING & m.rv = rx[p].rv & m.beat > rx[p].beat) then
-    assert m.gen = rx[p].gen "beat combined into another codeword";
+    assert m.age = rx[p].age "beat combined into another codeword";
     assert m.rv > rx[p].rv | m.beat > rx[p].beat "beats combined out of order";
     rx[p].rv   := m.rv;
     rx[p].beat := m.beat;
@@ -388,8 +437,26 @@ end;
 -- Transmit side
 -- ============================================================================
 
+procedure ClearRetx();
+begin
+  retx_busy := false;
+  undefine retx_pid;
+  undefine retx_rv;
+  undefine retx_ndi;
+  undefine retx_age;
+end;
+
+procedure CancelRetx(p : Pid);
+begin
+  if CANCEL_RETX & retx_busy & retx_pid = p then
+    cover "pending second beat cancelled" tx[p].state = TX_ACTIVE;
+    ClearRetx();
+  endif;
+end;
+
 procedure ReleaseTx(p : Pid);
 begin
+  CancelRetx(p);
   tx[p].state := TX_IDLE;
   undefine tx[p].rv;
   undefine tx[p].queued;
@@ -415,11 +482,14 @@ begin
     cover "feedback of the previous codeword dropped" tx[p].state = TX_ACTIVE;
     fb_unexpected := true;
   elsif tx[p].state = TX_ACTIVE & !m.nack & m.rv <= tx[p].rv then
-    assert !isundefined(passed[p]) & passed[p] = tx[p].gen "codeword delivered without a pass";
+    assert m.age = 0 "ACK taken for another codeword";
+    assert !isundefined(passed[p]) & passed[p] = 0 "codeword delivered without a pass";
     ReleaseTx(p);
   elsif tx[p].state = TX_ACTIVE & !tx[p].queued & m.nack & m.rv = tx[p].rv then
+    assert m.age = 0 "NACK taken for another codeword";
     NackLast(p);
   else
+    cover "feedback for a held process dropped" tx[p].state = TX_HELD;
     fb_unexpected := true;
   endif;
 end;
@@ -430,10 +500,15 @@ begin
          tx[retx_pid].ndi = retx_ndi & tx[retx_pid].rv = retx_rv;
 end;
 
+function ParityReady(p : Pid) : boolean;
+begin
+  return tx[p].parity = 2 | tx[p].parity >= tx[p].rv;
+end;
+
 function EncoderOpen() : boolean;
 begin
   return exists q : Pid do
-           tx[q].state = TX_SENDING | (tx[q].state = TX_ACTIVE & !tx[q].parity)
+           tx[q].state = TX_SENDING | (tx[q].state = TX_ACTIVE & tx[q].parity < 2)
          endexists;
 end;
 
@@ -452,7 +527,6 @@ begin
   for p : Pid do
     tx[p].state := TX_IDLE;
     tx[p].ndi   := false;
-    tx[p].gen   := 0;
     undefine tx[p].rv;
     undefine tx[p].queued;
     undefine tx[p].parity;
@@ -464,7 +538,7 @@ begin
     undefine rx[p].rv;
     undefine rx[p].beat;
     undefine rx[p].ndi;
-    undefine rx[p].gen;
+    undefine rx[p].age;
 
     waiting_valid[p] := false;
     undefine waiting[p];
@@ -481,11 +555,7 @@ begin
   undefine sequencer;
   undefine decoder;
   decoder_count := 0;
-  retx_busy := false;
-  undefine retx_pid;
-  undefine retx_rv;
-  undefine retx_ndi;
-  undefine retx_gen;
+  ClearRetx();
   rx_unexpected := false;
   fb_unexpected := false;
   faults := 0;
@@ -501,12 +571,14 @@ ruleset p : Pid do
     !EncoderOpen() & LowestIdle(p) & !Stale(p)
   ==>
   begin
+    cover "codeword started while a process is held"
+      exists q : Pid do tx[q].state = TX_HELD endexists;
+    AgeProcess(p);
     tx[p].state  := TX_SENDING;
     tx[p].ndi    := !tx[p].ndi;
-    tx[p].gen    := 1 - tx[p].gen;
     tx[p].rv     := 0;
     tx[p].queued := false;
-    tx[p].parity := false;
+    tx[p].parity := 0;
     tx[p].next   := 0;
     undefine passed[p];
     seen[p] := false;
@@ -517,7 +589,7 @@ ruleset p : Pid do
       tx[p].state = TX_SENDING & !link_valid & (!lost | Spare(p))
     ==>
     begin
-      SendBeat(p, 0, tx[p].next, tx[p].ndi, tx[p].gen, lost);
+      SendBeat(p, 0, tx[p].next, tx[p].ndi, 0, lost);
       if tx[p].next = 1 then
         tx[p].state := TX_ACTIVE;
         undefine tx[p].next;
@@ -527,61 +599,75 @@ ruleset p : Pid do
     end;
 
     rule "retransmission beat 0 sent"
-      !retx_busy & tx[p].state = TX_ACTIVE & tx[p].queued & tx[p].parity &
+      !retx_busy & tx[p].state = TX_ACTIVE & tx[p].queued & ParityReady(p) &
       !link_valid & (!lost | Spare(p))
     ==>
     begin
-      SendBeat(p, tx[p].rv, 0, tx[p].ndi, tx[p].gen, lost);
+      cover "retransmission before the last parity beat" tx[p].parity < 2;
+      SendBeat(p, tx[p].rv, 0, tx[p].ndi, 0, lost);
       retx_busy := true;
       retx_pid  := p;
       retx_rv   := tx[p].rv;
       retx_ndi  := tx[p].ndi;
-      retx_gen  := tx[p].gen;
+      retx_age  := 0;
     end;
 
     rule "retransmission beat 1 sent"
       retx_busy & retx_pid = p & RetxLive() & !link_valid & (!lost | Spare(p))
     ==>
     begin
-      SendBeat(p, retx_rv, 1, retx_ndi, retx_gen, lost);
+      assert retx_age = 0 "second beat sent with a later codeword";
+      SendBeat(p, retx_rv, 1, retx_ndi, retx_age, lost);
       tx[p].queued := false;
-      retx_busy := false;
-      undefine retx_pid;
-      undefine retx_rv;
-      undefine retx_ndi;
-      undefine retx_gen;
+      ClearRetx();
     end;
   endruleset;
 
-  -- A retransmission whose process was released after its first beat is
-  -- not finished, because its second beat could land in the next codeword.
+  -- The second beat of a retransmission that is no longer queued reaches
+  -- the table in a free slot and is dropped there.
   rule "retransmission withheld"
     retx_busy & retx_pid = p & !RetxLive()
   ==>
   begin
-    cover "retransmission second beat withheld" tx[p].state != TX_IDLE;
-    retx_busy := false;
-    undefine retx_pid;
-    undefine retx_rv;
-    undefine retx_ndi;
-    undefine retx_gen;
+    ClearRetx();
   end;
 
   rule "parity beats written"
-    tx[p].state = TX_ACTIVE & !tx[p].parity
+    tx[p].state = TX_ACTIVE & tx[p].parity < 2
   ==>
   begin
-    tx[p].parity := true;
+    tx[p].parity := tx[p].parity + 1;
   end;
 
   rule "encoder codeword aborted"
-    Spare(p) &
+    faults < FAULTS &
     ((tx[p].state = TX_SENDING & tx[p].next = 1) |
-     (tx[p].state = TX_ACTIVE & !tx[p].parity))
+     (tx[p].state = TX_ACTIVE & tx[p].parity < 2))
   ==>
   begin
-    Fault(p);
-    ReleaseTx(p);
+    faults := faults + 1;
+    cover "codeword aborted with its second beat pending"
+      retx_busy & retx_pid = p;
+    if HOLD_ABORTED then
+      CancelRetx(p);
+      tx[p].state := TX_HELD;
+      undefine tx[p].rv;
+      undefine tx[p].queued;
+      undefine tx[p].parity;
+      undefine tx[p].next;
+    else
+      ReleaseTx(p);
+    endif;
+  end;
+
+  rule "hold timer expires"
+    tx[p].state = TX_HELD & (!InFlight(p) | Spare(p))
+  ==>
+  begin
+    if InFlight(p) then
+      Fault(p);
+    endif;
+    tx[p].state := TX_IDLE;
   end;
 
   rule "transmit timer expires"
@@ -663,9 +749,9 @@ ruleset p : Pid do
     r.pid   := p;
     r.later := replay_queued[p];
     r.late  := false;
-    r.gen   := rx[p].gen;
+    r.age   := rx[p].age;
     if rx[p].state = RX_IDLE & !rx[p].acked & replay_queued[p] = 0 then
-      undefine rx[p].gen;
+      undefine rx[p].age;
     endif;
     if rx[p].valid then
       cover "replay starts while an earlier one awaits a verdict" Held(p);
@@ -685,8 +771,8 @@ ruleset p : Pid do
     if !GivenUp(p) then
       Fault(p);
     endif;
-    cover "replay goes on after the receive timer"
-      replay_queued[p] > 0 | (sequencer_busy & sequencer.pid = p);
+    cover "replay in progress goes on after the receive timer"
+      sequencer_busy & sequencer.pid = p;
     ReleaseRx(p, false);
   end;
 
@@ -722,6 +808,11 @@ endruleset;
 invariant "no drop counted without a fault"
   faults > 0 | (!rx_unexpected & !fb_unexpected);
 
+invariant "released receive process keeps no queued replay"
+  forall p : Pid do
+    rx[p].state = RX_IDLE -> replay_queued[p] = 0
+  endforall;
+
 assume "decoder answers before the fourth later transmission"
   !Overdue();
 
@@ -730,6 +821,9 @@ cover "both processes await a verdict"
 
 cover "process 0 fails on RV3"
   tx[0].state = TX_ACTIVE & tx[0].rv = 3 & rx[0].state = RX_AWAIT_VERDICT;
+
+cover "both processes held"
+  tx[0].state = TX_HELD & tx[1].state = TX_HELD;
 
 ruleset p : Pid do
   liveness "transmit process returns to idle" tx[p].state = TX_IDLE;

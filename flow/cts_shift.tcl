@@ -39,6 +39,9 @@ check_constraints
 set ::clock_slew_passes 2
 source $script_dir/clock_slew.tcl
 
+# A clone in the last slew pass leaves the parasitics stale, and
+# repair_timing then stops with EST-0104.
+estimate_parasitics -placement
 report_timing_summary "shift hold before repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent

@@ -60,7 +60,7 @@ module apb_regs (
   assign core_register = (word >= WORD_FIRST_COUNTER) & mapped;
   assign error         = ~mapped | (core_register & ~core_ready);
   assign setup         = psel & ~penable;
-  assign write         = psel & penable & pwrite & mapped;
+  assign write         = psel & penable & pwrite & mapped & ~pslverr;
 
   logic write_rot_base;
   logic write_rot_step;
@@ -250,8 +250,9 @@ module apb_regs (
   end
 
   // Outputs are registered in the setup phase, so they are steady through
-  // the access phase with no wait state. An access during reset ends with
-  // an error, because the registers behind it take no write then.
+  // the access phase with no wait state. A write acts only where this
+  // response is 0, so an access whose setup phase saw the reset ends with an
+  // error and changes nothing, even if the domain is released before it ends.
   always_ff @(posedge clk) begin
     if (reset) begin
       prdata <= '0;

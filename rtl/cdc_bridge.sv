@@ -5,6 +5,7 @@
 module cdc_bridge (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        core_apb_reset,
   input  logic        scan_en,
   input  logic [95:0] counts,
   output logic        core_ready,
@@ -50,11 +51,13 @@ module cdc_bridge (
     .data_out (acknowledge_core)
   );
 
+  // The loop holds while apb_rst_n is asserted, so that it never closes on
+  // an APB half that the reset has not yet cleared.
   logic request_start;
   logic request_end;
 
-  assign request_start = ~request & ~acknowledge_core;
-  assign request_end   = request & acknowledge_core;
+  assign request_start = ~request & ~acknowledge_core & ~core_apb_reset;
+  assign request_end   = request & acknowledge_core & ~core_apb_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

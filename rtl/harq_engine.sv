@@ -117,6 +117,19 @@ module harq_engine (
     .reset     (apb_core_reset)
   );
 
+  // APB reset as seen from the core side, so that the transfer loop waits
+  // out an APB reset.
+  logic core_apb_reset;
+
+  rst_sync #(
+    .STAGES (3)
+  ) u_apb_rst_core_sync (
+    .clk       (core_clk),
+    .rst_n     (apb_rst_n),
+    .scan_mode (scan_mode),
+    .reset     (core_apb_reset)
+  );
+
   // --------------------------------------------------------------------------
   // Configuration shadow and counters
   // --------------------------------------------------------------------------
@@ -158,6 +171,7 @@ module harq_engine (
   cdc_bridge u_cdc_bridge (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .core_apb_reset  (core_apb_reset),
     .scan_en         (scan_en),
     .counts          (counts),
     .core_ready      (core_ready),

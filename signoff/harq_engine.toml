@@ -83,6 +83,14 @@ reason = "core reset as seen by the APB side, released through two stages of rst
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n"]
+to     = ["u_apb_rst_core_sync.*"]
+stages = 3
+modes  = ["func"]
+reason = "APB reset as seen by the core side, released through three stages of rst_sync on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
 to     = ["u_apb_rst_sync.*"]
 stages = 2
 modes  = ["func"]

@@ -225,6 +225,7 @@ module harq_engine (
   logic         beat_new;
   logic         beat_release;
   logic         beat_complete;
+  logic [7:0]   process_released;
   logic [15:0]  replay_tags;
   logic         replay_empty_valid;
   logic [2:0]   replay_empty_pid;
@@ -256,6 +257,7 @@ module harq_engine (
     .beat_new           (beat_new),
     .beat_release       (beat_release),
     .beat_complete      (beat_complete),
+    .process_released   (process_released),
     .replay_tags        (replay_tags),
     .replay_empty_valid (replay_empty_valid),
     .replay_empty_pid   (replay_empty_pid),
@@ -289,6 +291,7 @@ module harq_engine (
     .beat_new           (beat_new),
     .beat_release       (beat_release),
     .beat_complete      (beat_complete),
+    .process_released   (process_released),
     .replay_tags        (replay_tags),
     .replay_empty_valid (replay_empty_valid),
     .replay_empty_pid   (replay_empty_pid),

@@ -18,6 +18,7 @@ module proc_ctrl (
   output logic        beat_new,
   output logic        beat_release,
   output logic        beat_complete,
+  output logic [7:0]  process_released,
   output logic [15:0] replay_tags,
   input  logic        replay_empty_valid,
   input  logic [2:0]  replay_empty_pid,
@@ -88,7 +89,6 @@ module proc_ctrl (
 
   logic [7:0]      verdict_take;
   logic [7:0]      empty_take;
-  logic [7:0]      released;
   logic [7:0]      slot_valid;
   logic [7:0][1:0] slot_rv;
   logic [7:0]      slot_nack;
@@ -208,7 +208,7 @@ module proc_ctrl (
 
     // A beat of another codeword gives up an open one and its replay.
     assign beat_release_hit[index] = other_ndi & (state_mid != IDLE);
-    assign released[index]         = freed | beat_release_hit[index];
+    assign process_released[index] = freed | beat_release_hit[index];
 
     // entry bank
     logic entry_clk;
@@ -358,7 +358,7 @@ module proc_ctrl (
   always_comb begin
     ev_rx_released = 4'd0;
     for (int index = 0; index < 8; index++) begin
-      ev_rx_released = ev_rx_released + {3'd0, released[index]};
+      ev_rx_released = ev_rx_released + {3'd0, process_released[index]};
     end
   end
 

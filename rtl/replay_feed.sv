@@ -13,6 +13,7 @@ module replay_feed (
   input  logic         beat_new,
   input  logic         beat_release,
   input  logic         beat_complete,
+  input  logic [7:0]   process_released,
   input  logic         combine_read,
   input  logic [15:0]  replay_tags,
 
@@ -232,9 +233,9 @@ module replay_feed (
   assign row_ready      = active & credit;
 
   // beat_stop and combine_read come late from the row-map stage, so they
-  // only gate the final terms. An RV0 beat 0 or a release of the granted
-  // process removes its queued replays unsent, and one of the active process
-  // stops it.
+  // only gate the final terms. An RV0 beat 0 or a beat with the other NDI
+  // keeps the granted process from being taken, and one of the active
+  // process stops it.
   assign beat_stop    = beat_new | beat_release;
   assign take         = take_ready & ~(beat_stop & grant_on_beat) & ~(grant_any & combine_read);
   assign take_empty   = take & ~grant_any;
@@ -310,7 +311,9 @@ module replay_feed (
   // A process queues one replay for each completed transmission, four at
   // most, because RV0 to RV3 each complete once between two RV0 beat 0s. The
   // queued tags run from the head tag up to the process's replay tag, so a
-  // pending bit and the head tag hold the whole queue.
+  // pending bit and the head tag hold the whole queue. Every release empties
+  // the queue. A timer release or a failed verdict at RV3 lets a replay that
+  // is taken in the same cycle run whole.
   logic [7:0] taken;
   logic [7:0] stopped;
   logic [7:0] completed;
@@ -341,6 +344,9 @@ module replay_feed (
 
     queue_depth : assert property (@(posedge clk) disable iff (reset)
       !(completed[p] && pending[p] && head == newest + 2'd1 && !taken[p]));
+
+    release_not_completed : assert property (@(posedge clk) disable iff (reset)
+      !(completed[p] && process_released[p]));
   end
 
   // pending replays
@@ -348,7 +354,7 @@ module replay_feed (
     if (reset) begin
       pending <= 8'd0;
     end else begin
-      pending <= (pending & ~(taken & head_is_newest) & ~stopped) | completed;
+      pending <= (pending & ~(taken & head_is_newest) & ~stopped & ~process_released) | completed;
     end
   end
 

@@ -90,9 +90,11 @@ module tx_path (
   logic forward;
   logic [3:0] expected_next;
 
+  // An aborted process is held, so an out-of-sequence beat 0 can find no
+  // idle process. It is then dropped like any other out-of-sequence beat.
   assign take     = input_valid & input_ready;
   assign in_order = (expected != 4'd0) & (input_beat == expected);
-  assign start    = take & (input_beat == 4'd0);
+  assign start    = take & (input_beat == 4'd0) & (idle != 8'd0);
 
   assign abort_valid  = take & (expected != 4'd0) & ~in_order;
   assign abort_pid    = current_pid;
@@ -102,13 +104,8 @@ module tx_path (
   assign final_pid    = current_pid;
   assign forward      = start | (take & in_order & (input_beat <= 4'd9));
 
-  // An out-of-sequence beat 0 frees its old process in the same cycle, so
-  // that process can take the new codeword.
-  logic [7:0] candidates;
-
-  assign candidates   = idle | (abort_valid ? (8'd1 << current_pid) : 8'd0);
   assign assign_valid = start;
-  assign assign_pid   = lowest(candidates);
+  assign assign_pid   = lowest(idle);
 
   always_comb begin
     if (start) begin
@@ -142,19 +139,21 @@ module tx_path (
 
   // enc_valid and enc_beat reach this register through a few gates, the one
   // exception to registering every input first. enc_ready must fall right
-  // after a beat 15 with every process busy, yet stay high when the encoder
-  // pauses before that beat, and only the beat on the port tells the two apart.
-  logic ready_hold;
-  logic ready_watch;
+  // after a beat that ends or aborts a codeword with every process busy, yet
+  // stay high when the encoder pauses, and only the beat on the port tells
+  // the two apart.
+  logic port_continues;
+  logic boundary_after;
 
-  assign ready_hold  = core_ready & ~(~idle_next & (expected_next == 4'd0) & ~enc_ready);
-  assign ready_watch  = ~idle_next & (expected_next == 4'd15) & enc_ready;
+  assign port_continues = (enc_beat == expected_next) & (expected_next != 4'd0)
+                          & (expected_next != 4'd15);
+  assign boundary_after = (enc_valid & enc_ready) ? ~port_continues : (expected_next == 4'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       enc_ready <= 1'b0;
     end else begin
-      enc_ready <= ready_hold & ~(ready_watch & enc_valid & (enc_beat != 4'd0));
+      enc_ready <= core_ready & (idle_next | ~boundary_after);
     end
   end
 
@@ -177,13 +176,17 @@ module tx_path (
   logic       middle_ndi;
 
   // A process stays queued until its second beat enters tx_*, so it is held
-  // out of the choice while that beat is still in the pipeline.
+  // out of the choice while that beat is still in the pipeline. An abort
+  // reaches the table only at the end of its cycle, so its process is held
+  // out of the choice in that cycle too.
   logic [7:0] in_flight;
+  logic [7:0] aborting;
   logic [7:0] eligible;
 
   assign in_flight = ((stage_valid & stage_retx & stage_beat[0]) ? (8'd1 << stage_pid) : 8'd0)
                    | ((middle_valid & middle_retx & middle_beat[0]) ? (8'd1 << middle_pid) : 8'd0);
-  assign eligible  = retx_ready & ~in_flight;
+  assign aborting  = abort_valid ? (8'd1 << current_pid) : 8'd0;
+  assign eligible  = retx_ready & ~in_flight & ~aborting;
 
   logic [2:0] last_served;
   logic [7:0] above_last;
@@ -197,17 +200,22 @@ module tx_path (
   logic [1:0] busy_rv;
   logic       busy_ndi;
 
+  // A cancelled retransmission (abort, ACK or drop) leaves retx_ready, which
+  // drops its pending second beat before a later codeword of the process can
+  // queue the same RV and NDI.
+  logic       busy_live;
   logic       retx_start;
   logic       retx_second;
   logic [2:0] retx_pid;
   logic [1:0] retx_rv_now;
   logic       retx_ndi;
 
-  assign retx_start  = ~forward & ~retx_busy & (eligible != 8'd0);
-  assign retx_second = ~forward & retx_busy;
-  assign retx_pid    = retx_busy ? busy_pid : chosen_pid;
-  assign retx_rv_now = retx_busy ? busy_rv : retx_rv[2*chosen_pid +: 2];
-  assign retx_ndi    = retx_busy ? busy_ndi : ndi[chosen_pid];
+  assign busy_live   = retx_busy & retx_ready[busy_pid];
+  assign retx_start  = ~forward & ~busy_live & (eligible != 8'd0);
+  assign retx_second = ~forward & busy_live;
+  assign retx_pid    = busy_live ? busy_pid : chosen_pid;
+  assign retx_rv_now = busy_live ? busy_rv : retx_rv[2*chosen_pid +: 2];
+  assign retx_ndi    = busy_live ? busy_ndi : ndi[chosen_pid];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -222,8 +230,8 @@ module tx_path (
       busy_rv     <= retx_rv_now;
       busy_ndi    <= retx_ndi;
       last_served <= chosen_pid;
-    end else if (retx_second) begin
-      retx_busy   <= 1'b0;
+    end else begin
+      retx_busy   <= busy_live & forward;
     end
   end
 
@@ -250,7 +258,7 @@ module tx_path (
   end
 
   always_ff @(posedge clk) begin
-    read_address  <= {retx_pid, retx_rv_now - 2'd1, retx_busy};
+    read_address  <= {retx_pid, retx_rv_now - 2'd1, busy_live};
     write_address <= {current_pid, input_beat[2:0] - 3'd2};
   end
 
@@ -290,7 +298,7 @@ module tx_path (
       end else begin
         stage_pid  <= retx_pid;
         stage_rv   <= retx_rv_now;
-        stage_beat <= {3'd0, retx_busy};
+        stage_beat <= {3'd0, busy_live};
         stage_ndi  <= retx_ndi;
       end
     end
@@ -406,10 +414,13 @@ module tx_path (
   // Assertions
   // --------------------------------------------------------------------------
 
-  idle_for_start : assert property (@(posedge clk) disable iff (reset)
-    !start || (candidates != 8'd0));
+  boundary_has_idle : assert property (@(posedge clk) disable iff (reset)
+    !(take && (expected == 4'd0) && (input_beat == 4'd0)) || (idle != 8'd0));
 
   retx_rv_range : assert property (@(posedge clk) disable iff (reset)
     !(retx_start || retx_second) || (retx_rv_now != 2'd0));
+
+  second_same_codeword : assert property (@(posedge clk) disable iff (reset)
+    !retx_second || ((retx_rv[2*busy_pid +: 2] == busy_rv) && (ndi[busy_pid] == busy_ndi)));
 
 endmodule

@@ -44,6 +44,7 @@ module tx_table (
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] SENDING = 2'd1;
   localparam logic [1:0] ACTIVE  = 2'd2;
+  localparam logic [1:0] HELD    = 2'd3;
 
   // --------------------------------------------------------------------------
   // Feedback input register
@@ -80,8 +81,10 @@ module tx_table (
   // Process entries
   // --------------------------------------------------------------------------
 
-  // Events of one cycle act in this order: encoder beat (abort, then
-  // assignment, then parity), timer expiry, feedback, beats entering tx_*.
+  // Events of one cycle act in this order: encoder beat (abort, assignment
+  // or parity), timer expiry, feedback, beats entering tx_*. An abort and an
+  // assignment never meet on one process, because only an idle process is
+  // assigned.
   logic [7:0] idle_after;
   logic [7:0] dropped;
   logic [7:0] feedback_drop;
@@ -103,7 +106,9 @@ module tx_table (
     logic final_hit;
     logic restart;
 
-    assign abort_hit  = abort_valid & (abort_pid == index);
+    // An ACK can release a codeword before its last encoder beat, and an
+    // abort after that leaves the process idle.
+    assign abort_hit  = abort_valid & (abort_pid == index) & (entry_state != IDLE);
     assign assign_hit = assign_valid & (assign_pid == index);
     assign parity_hit = parity_valid & (parity_pid == index);
     assign final_hit  = final_valid & (final_pid == index);
@@ -115,21 +120,24 @@ module tx_table (
       if (assign_hit) begin
         state_encoder = SENDING;
       end else if (abort_hit) begin
-        state_encoder = IDLE;
+        state_encoder = HELD;
       end else begin
         state_encoder = entry_state;
       end
     end
 
-    // timer expiry, acting as a NACK for the last RV
+    // timer expiry, acting as a NACK for the last RV or ending HELD
+    logic timer_zero;
     logic expire;
     logic expire_queue;
     logic expire_drop;
+    logic held_end;
 
-    assign expire       = (entry_state == ACTIVE) & ~entry_queued & ~restart
-                          & (entry_timer[15:1] == 15'd0);
+    assign timer_zero   = entry_timer[15:1] == 15'd0;
+    assign expire       = (entry_state == ACTIVE) & ~entry_queued & ~restart & timer_zero;
     assign expire_queue = expire & (entry_rv != 2'd3);
     assign expire_drop  = expire & (entry_rv == 2'd3);
+    assign held_end     = (entry_state == HELD) & timer_zero;
 
     logic       active_expiry;
     logic       queued_expiry;
@@ -171,11 +179,11 @@ module tx_table (
     logic [1:0] state_feedback;
     logic       queued_feedback;
 
-    assign state_feedback  = release_entry ? IDLE : state_encoder;
+    assign state_feedback  = (release_entry | held_end) ? IDLE : state_encoder;
     assign queued_feedback = ~release_entry & (queued_expiry | nack_queue);
 
-    // Beats entering tx_*. The second beat of a retransmission can follow
-    // a release or a new codeword on the process, so it is sent, and
+    // Beats entering tx_*. A second retransmission beat can still be in the
+    // pipeline when its retransmission is cancelled, so it is sent, and
     // completes the retransmission, only while that RV of that codeword is
     // still queued.
     logic final_sent_hit;
@@ -198,7 +206,7 @@ module tx_table (
 
     clk_gate u_entry_gate (
       .clk         (clk),
-      .enable      (restart | parity_hit | final_hit | expire | feedback_hit
+      .enable      (restart | parity_hit | final_hit | expire | held_end | feedback_hit
                     | final_sent_hit | retx_sent_hit),
       .reset       (reset),
       .test_enable (scan_en),
@@ -223,23 +231,23 @@ module tx_table (
       end
     end
 
-    // Transmit timer. Its value is used only in ACTIVE while not queued, and
-    // every way into that condition loads it.
+    // Transmit timer. Its value is used only in HELD and in ACTIVE while not
+    // queued, and every way into those conditions loads it.
     logic timer_clk;
     logic counting;
 
-    assign counting = (entry_state == ACTIVE) & ~entry_queued;
+    assign counting = ((entry_state == ACTIVE) & ~entry_queued) | (entry_state == HELD);
 
     clk_gate u_timer_gate (
       .clk         (clk),
-      .enable      (counting | final_sent_hit | retx_sent_hit),
+      .enable      (counting | abort_hit | final_sent_hit | retx_sent_hit),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (timer_clk)
     );
 
     always_ff @(posedge timer_clk) begin
-      if (activate | retx_done) begin
+      if (abort_hit | activate | retx_done) begin
         entry_timer <= cfg_tx_timeout;
       end else begin
         entry_timer <= entry_timer - 16'd1;
@@ -262,6 +270,9 @@ module tx_table (
 
     parity_bound : assert property (@(posedge clk) disable iff (reset)
       entry_parity <= 3'd6);
+
+    held_untouched : assert property (@(posedge clk) disable iff (reset)
+      (entry_state != HELD) || !(assign_hit || abort_hit || parity_hit || final_hit));
   end
 
   assign idle_next       = (idle_after != 8'd0);

@@ -151,19 +151,20 @@ reset of one domain alone does.
 Reset       Core domain                                           APB domain
 ==========  ====================================================  ====================================================
 core_rst_n  The process tables, the row-valid map, the six        Registers keep their values and accesses are
-            counters, the configuration shadow and the control    answered. STATUS reads CORE_READY 0, and an access
-            flops of the pipelines are reset, while data and      to a counter ends with PSLVERR, from the first
-            address registers keep their contents. enc_ready,     apb_clk edge after assertion until the first loop
-            dec_valid, tx_valid and fbo_valid are 0. After the    after the release has completed. That loop copies
-            release, rx, fbi, vrd and encoder beats are ignored   the cleared counters, so the IRQ_STATUS bit of every
-            and enc_ready stays 0 until the first transfer loop   counter that was not zero is set.
-            has loaded the shadow from the APB registers,
+            counters, the configuration shadow and the control    answered. STATUS reads CORE_READY 0, and a counter
+            flops of the pipelines are reset, while data and      access ends with PSLVERR, for every access whose
+            address registers keep their contents. enc_ready,     response is registered on the second apb_clk edge
+            dec_valid, tx_valid and fbo_valid are 0. After the    after assertion or later, until the first loop after
+            release, rx, fbi, vrd and encoder beats are ignored   the release has completed. That loop copies the
+            and enc_ready stays 0 until the first transfer loop   cleared counters, so the IRQ_STATUS bit of every
+            has loaded the shadow from the APB registers,         counter that was not zero is set.
             whatever the fresh flag.
 apb_rst_n   The core keeps running on its shadow, so the          Every register of the map, the counter copies and
             configuration in use before the reset stays in use.   the fresh flag return to their reset values, and
-            The transfer loop resumes when the APB domain is      apb_irq is 0. Every access ends with PSLVERR until
-            released.                                             the domain is released, so an access in the first
-                                                                  cycle after apb_rst_n rises ends with PSLVERR too.
+            The core's half of the transfer loop holds from the   apb_irq is 0. Every access whose response is
+            second core_clk edge after assertion to the fourth    registered from the second apb_clk edge after
+            core_clk edge after apb_rst_n rises, and the loop     assertion to the third apb_clk edge after apb_rst_n
+            completes again once the APB domain is released.      rises ends with PSLVERR and changes nothing.
                                                                   CORE_READY reads 0 until a loop completes.
 ==========  ====================================================  ====================================================
 
@@ -174,9 +175,16 @@ so software writes all four again, and one that it leaves out takes its
 reset value in the core. The first refresh after an APB reset also sets
 the IRQ_STATUS bit of every counter that is not zero, because the copies
 restart from zero, so software clears IRQ_STATUS before it sets
-IRQ_ENABLE. With both resets asserted the configuration can be written as
-soon as the APB domain is released, and the core loads it at its first
-loop.
+IRQ_ENABLE.
+
+At power-up both resets are applied together: apb_rst_n is asserted before
+core_rst_n rises. In either order and at any skew within that rule, the
+core's first transfer loop after its reset completes only after the APB
+domain is released, and it loads what the registers read then. The
+configuration can be written as soon as the APB domain is released, and the
+core takes it at the end of the next complete loop (interface document,
+section 7). An APB reset asserted after the core's first loop has completed
+is an APB reset alone.
 
 5 Port timing
 =============
@@ -377,6 +385,14 @@ The block does not check them.
   undefined result.
 - The far end's transmitter uses the same transmit table, and RX_TIMEOUT
   is set above the far end's TX_TIMEOUT plus the link's round trip.
+- TX_TIMEOUT is at least the longest time from a beat on tx_* to the far
+  end's answer on fbi_*. The hold of a process after an aborted codeword
+  rests on it (specification, section 5.2).
+- A core reset returns every transmit process to NDI 0, so an answer to a
+  codeword sent before the reset can match a codeword sent after it. The
+  SoC keeps such answers off fbi_*, for example by discarding feedback for
+  TX_TIMEOUT cycles after the core domain is released.
+- At power-up apb_rst_n is asserted before core_rst_n rises (section 4).
 - Software changes the configuration only while no codeword is arriving,
   because a change during an open codeword gives an undefined rotation for
   its beats. After an APB reset alone it writes all four configuration

@@ -90,7 +90,7 @@ apb_irq      1      out  north  Interrupt, active high, level
 
 A transfer on a valid/ready pair happens in every cycle in which both are 1.
 The rx, fbi and vrd inputs have no ready. A beat that the block cannot take
-is dropped and counted as section 6 gives.
+is dropped and counted as section 7 gives.
 
 3 Receive ingress (rx)
 ======================
@@ -180,16 +180,27 @@ every cycle with dec_ready at 1.
 dec_valid stays 1 and the dec_* fields stay unchanged until the beat is
 taken. dec_valid is 0 while the core is in reset.
 
-4.2 Abort
----------
+4.2 Abort and release
+---------------------
 
-An RV0 beat 0 of a process that is being replayed, or whose replay is
-queued, starts a new codeword (specification, section 5.1). A queued
-replay of that process is removed with no beat sent. A replay in progress
-issues no further row read. The beats already read are sent, and then one
-more beat with dec_last and dec_abort at 1, dec_row 0 and dec_data 0 ends
-it. A replay whose last row had been read before the abort ends normally.
-The decoder must discard every beat of a replay that ends with dec_abort.
+An RV0 beat 0 starts a new codeword on its process, and a beat with the
+other NDI releases the process (specification, section 5.1). Either
+removes every queued replay of the process with no beat sent and aborts
+its replay in progress. A replay is in progress from its first row read,
+which the sequencer issues in the cycle that it takes the replay, so a
+dec_abort beat always follows at least one row of its replay. An aborted
+replay issues no further row read. The beats already read are sent, and
+then one more beat with dec_last and dec_abort at 1, dec_row 0, dec_data 0
+and the replay's dec_pid and dec_tag ends it. A replay whose last row had
+been read before the abort ends normally. The decoder must discard every
+beat of a replay that ends with dec_abort.
+
+A release by the receive timer or by a failed verdict at RV3 also removes
+every queued replay of the process unsent, but a replay in progress is
+sent whole, and its verdict is then dropped (section 4.3). A replay that
+the sequencer takes in the cycle in which such a release acts is in
+progress. Its first beat reaches dec_* three cycles after the take at the
+earliest.
 
 4.3 Verdict
 -----------
@@ -212,10 +223,10 @@ taken for the wrong replay (test=tag_wrap).
 4.4 Soft-buffer read port
 -------------------------
 
-The soft buffer's read port serves one row per cycle. A beat in its
-row-map stage always takes the port; a replay read then waits one cycle.
-The outcome is that an uncontended replay loses one cycle for each combined
-beat during it.
+The soft buffer's read port serves one row per cycle. A combined beat
+(accepted and not erased) takes the port in its row-map stage, and a
+replay read then waits one cycle. Other beats leave the port to the
+replay.
 
 A replay row read and a combine write of that row can meet on one edge, or
 the write can still be in flight when the row is read. In both cases the
@@ -261,11 +272,15 @@ next beat expected is beat 0) while no transmit process is idle, and while
 the core is in reset or its configuration shadow is not yet loaded. It is 1
 in every other cycle, so a retransmission never stops the encoder.
 
-A beat with enc_beat other than the one expected aborts the codeword: its
-process returns to idle, TX_ABORTED counts, and any queued retransmission of
-the process is cancelled. An out-of-sequence beat 0 then starts a new
-codeword; any other out-of-sequence beat is dropped, and so are the beats
-after it until the next beat 0.
+A beat with enc_beat other than the one expected aborts the codeword:
+TX_ABORTED counts, any queued retransmission of the process is cancelled,
+and the process is held for TX_TIMEOUT cycles before it is idle again
+(specification, section 5.2). An out-of-sequence beat 0 then starts a new
+codeword on the lowest-numbered idle process, never the one that it
+aborted, and is dropped when no process is idle. Any other out-of-sequence
+beat is dropped, and so are the beats after it until the next beat 0. At
+a codeword boundary a beat other than beat 0 is dropped and does not
+count.
 
 6.2 Modulator beats
 -------------------
@@ -279,12 +294,14 @@ A retransmission of RV k (1 to 3) sends parity beats 2k-2 and 2k-1 of the
 process with tx_rv k and tx_beat 0 and 1. Its beats go in the tx_* slots
 that no encoder beat 0 to 9 uses. One retransmission is sent at a time, and
 the next is taken round-robin in process order after the last one served
-(order free). Its two beats need not be in adjacent cycles, and once its
-first beat is sent its second is sent only while the process is still
-ACTIVE with that RV queued.
+(order free). Its two beats need not be in adjacent cycles.
 
 A retransmission waits until both of its parity beats have been written by
-the encoder. It is cancelled when the codeword is aborted.
+the encoder. It is cancelled when the codeword is aborted, acknowledged or
+dropped, and from then on no beat of it is sent. A beat of the
+retransmission chosen before the cancel acts is still sent, with the old
+NDI, a first beat at most four cycles and a second beat at most one cycle
+after the event on the ports.
 
 6.3 Parity store ports
 ----------------------
@@ -303,8 +320,12 @@ The slave has no wait states: apb_pready is always 1, and each access takes
 the usual setup and access cycles. apb_pslverr is 1 in the access cycle of
 a read or write to an address that is not in the register map, of a read or
 write of a core register (marked "core" below) while CORE_READY is 0, and of
-any access while the APB domain's own reset is asserted. A write with
-an error changes nothing. Read data of an unused bit is 0. Writes to a
+any access whose response is registered from the second apb_clk edge after
+apb_rst_n falls to the third apb_clk edge after it rises. A core register
+access gives PSLVERR from the second apb_clk edge after core_rst_n falls
+until the core's first loop after the release has completed. The response
+is registered in the setup phase, and a write with an error changes
+nothing. Read data of an unused bit is 0. Writes to a
 read-only register are ignored without error.
 
 The following table gives the register map. Offsets are byte addresses;
@@ -317,7 +338,7 @@ Offset  Name              Type  Core  Reset       Fields
 0x004   ROT_BASE          RW    no    0x00000000  [5:0] RV0, [13:8] RV1, [21:16] RV2, [29:24] RV3
 0x008   ROT_STEP          RW    no    0x00000000  [5:0] rotation step per beat
 0x00C   RX_TIMEOUT        RW    no    0x00000400  [15:0] receive timer, core_clk cycles
-0x010   TX_TIMEOUT        RW    no    0x00000400  [15:0] transmit timer, core_clk cycles
+0x010   TX_TIMEOUT        RW    no    0x00000400  [15:0] transmit timer, core_clk cycles (0 acts as 1)
 0x014   STATUS            RO    no    0x00000000  [0] CORE_READY
 0x018   IRQ_STATUS        W1C   no    0x00000000  [5:0] one bit per counter, set when it moves
 0x01C   IRQ_ENABLE        RW    no    0x00000000  [5:0] apb_irq enables
@@ -333,7 +354,8 @@ The six counters are kept in the core, saturate at 0xFFFF and are cleared
 by a core reset. The APB domain holds a copy, refreshed by the transfer loop
 of section 8. IRQ_STATUS bit i is set when a refresh shows counter i
 (in table order, RX_DROPPED is bit 0) different from the previous refresh,
-and is cleared by writing 1. apb_irq is 1 while any bit of
+and is cleared by writing 1. A refresh that sets a bit in the cycle of a
+write that clears it leaves the bit set. apb_irq is 1 while any bit of
 IRQ_STATUS AND IRQ_ENABLE is 1. FB_REPLACED of section 5.1 shares
 RX_UNEXPECTED.
 
@@ -357,7 +379,8 @@ loop when it sees the acknowledge low.
 The fresh flag is 0 after an APB reset and set by any write to ROT_BASE,
 ROT_STEP, RX_TIMEOUT or TX_TIMEOUT. CORE_READY is 1 once the core has
 completed its first loop after its reset, as seen in the APB domain through
-two stages.
+two stages. The core's half of the loop holds while apb_rst_n is asserted,
+so a loop completes only when the APB domain is out of reset.
 
 9 Resets
 ========

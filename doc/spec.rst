@@ -228,9 +228,10 @@ IDLE             other                             Drop, RX_UNEXPECTED
 RECEIVING        NDI ok, same or higher            Accept
 AWAIT_VERDICT    NDI ok, higher                    Accept, RECEIVING (the pending verdict
                                                    is no longer taken)
-AWAIT_RETX       NDI ok, higher                    Accept, RECEIVING, timer stopped
+AWAIT_RETX       NDI ok, higher                    Accept, RECEIVING, timer loaded
 other than IDLE  other NDI                         Drop, RX_UNEXPECTED, abort the process's
-                                                   replay, IDLE, RX_RELEASED
+                                                   replay, IDLE, not acknowledged,
+                                                   RX_RELEASED
 other than IDLE  other                             Drop, RX_UNEXPECTED
 ===============  ================================  ==========================================
 
@@ -251,12 +252,21 @@ fail     3         NACK for the RV, IDLE, not acknowledged, RX_RELEASED
 =======  ========  =========================================================
 
 The timer counts down once a cycle in RECEIVING, in AWAIT_RETX and in IDLE
-while acknowledged. Every accepted beat in RECEIVING loads it with
-RX_TIMEOUT, and so does an ACK. When it reaches zero in RECEIVING or
-AWAIT_RETX the process goes IDLE, not acknowledged, and RX_RELEASED counts.
-When it reaches zero in IDLE the acknowledged flag is cleared, which ends
-the window in which a lost ACK is repeated. RX_TIMEOUT must exceed the far
-end's TX_TIMEOUT plus the link's round trip.
+while acknowledged. Every accepted beat, the new beat included, and every
+taken verdict or empty replay load it with RX_TIMEOUT. A repeated ACK does
+not. When it reaches zero in RECEIVING or AWAIT_RETX the process goes
+IDLE, not acknowledged, and RX_RELEASED counts. This release removes the
+process's queued replays (section 4.5). When it reaches zero in IDLE the
+acknowledged flag is cleared, which ends the window in which a lost ACK is
+repeated. RX_TIMEOUT must exceed the far end's TX_TIMEOUT plus the link's
+round trip.
+
+Counted at the ports, a receive timer loaded by a beat or verdict on the
+ports in cycle n releases the process (or ends the acknowledged window) for
+every event on the ports from cycle n + RX_TIMEOUT on. An empty replay of a
+transmission whose last beat is on rx_* in cycle n, taken with no other
+replay waiting, acts as a failed verdict on vrd_* in cycle n + 2, and its
+NACK is on fbo_* in cycle n + 5.
 
 Several events for one process in one cycle act in this order: timer
 expiry, verdict, empty replay, beat. An event after the first sees the state
@@ -265,7 +275,7 @@ that the earlier ones left.
 5.2 Transmit side
 -----------------
 
-Each transmit process has a state (IDLE, SENDING, ACTIVE), the RV last
+Each transmit process has a state (IDLE, SENDING, ACTIVE, HELD), the RV last
 queued, a retransmission-queued flag, a count of parity beats written (0 to
 6), its NDI and a 16-bit timer. Reset leaves every process IDLE with NDI 0.
 
@@ -279,8 +289,10 @@ State            Event                                 Action
 IDLE             encoder beat 0 given to it            SENDING, toggle NDI, RV 0, parity 0
 SENDING          its RV0 beat 9 is on tx_*             ACTIVE, timer loaded with TX_TIMEOUT
 SENDING, ACTIVE  encoder beat 10 to 15 written         Parity count plus 1
-SENDING, ACTIVE  codeword aborted                      IDLE, retransmission cancelled,
-                                                       TX_ABORTED
+SENDING, ACTIVE  codeword aborted                      HELD, retransmission cancelled,
+                                                       TX_ABORTED, timer loaded with
+                                                       TX_TIMEOUT
+HELD             timer reaches zero                    IDLE
 ACTIVE           ACK for an RV not above the last      IDLE, retransmission cancelled
 ACTIVE, idle     NACK for the last RV, RV 0 to 2       RV plus 1, queued, timer stopped
 ACTIVE, idle     NACK for the last RV, RV 3            IDLE, TX_DROPPED
@@ -289,16 +301,41 @@ ACTIVE           last beat of its retransmission sent  Not queued, timer loaded 
 any              other feedback, or other NDI          Drop, FB_UNEXPECTED
 ===============  ====================================  ========================================
 
+Several events for one transmit process in one cycle act in this order:
+encoder beat, timer expiry, feedback. An encoder beat and an fbi message
+are in one cycle when they are on the ports in the same cycle. A transmit
+timer loaded when the last beat of a transmission is on tx_* in cycle k
+acts for feedback on fbi_* from cycle k + TX_TIMEOUT - 2 on, and feedback
+on fbi_* in cycle k - 1 already finds the process ACTIVE. A process
+whose codeword is aborted by a beat on enc_* in cycle e stays HELD for
+feedback on fbi_* up to cycle e + TX_TIMEOUT, and a beat 0 on enc_* from
+cycle e + 1 + TX_TIMEOUT on can be given to it. TX_TIMEOUT 0 acts as 1.
+An abort of a codeword that an ACK has already released counts in
+TX_ABORTED and leaves the process IDLE.
+
 Feedback carries the NDI of the codeword that it answers (fbi_ndi), and
 feedback whose NDI differs from the process's is dropped. A queued
 retransmission of RV k waits until the parity count is at least 2k, so it
-never sends parity that the encoder has not delivered. The second beat of a
-retransmission is sent only while its process is still ACTIVE with that RV
-queued, so a released or restarted process never sends a beat of the old
-codeword with the new NDI.
+never sends parity that the encoder has not delivered. An abort, an ACK or
+a drop cancels a retransmission, and once it has acted the transmit path
+sends no further beat of it, the second beat of one already begun
+included. A released or restarted process therefore never sends a beat of
+the old codeword, whatever the NDI of the new one.
+
+An aborted codeword is the one way that a process leaves a codeword without
+feedback, and the far end's answer to it can still arrive. The process is
+therefore HELD for TX_TIMEOUT cycles before it takes a new codeword, and
+feedback for it is dropped while it is HELD. An answer that arrives within
+TX_TIMEOUT of the abort can then never release a later codeword of the
+process. TX_TIMEOUT is set at least as long as the far end takes from a
+beat on tx_* to its answer on fbi_*, which the transmit timer assumes
+anyway. A core reset returns every process to IDLE with NDI 0 at once and
+gives no such guarantee for codewords sent before it (integration notes,
+section 8).
 
 enc_ready is 0 at a codeword boundary while no transmit process is IDLE, so
-a ninth codeword never overwrites the parity of a busy process.
+a ninth codeword never overwrites the parity of a busy process. A HELD
+process is not IDLE.
 
 5.3 Decisions taken
 -------------------
@@ -325,7 +362,10 @@ Replays of one process             One queued for each completed transmission, f
 Reset assertion                    Synchronous through one stage after the synchronizer.
 Feedback for an aborted codeword   fbo_ndi and fbi_ndi carry the NDI of the codeword
                                    that the feedback answers, so a late ACK cannot release
-                                   the next codeword of the process.
+                                   the next codeword of the process. An aborted process
+                                   is HELD for TX_TIMEOUT cycles, so two aborts cannot
+                                   bring the aborted codeword's NDI back while its
+                                   answer can still arrive.
 Beat of another codeword           A beat with the other NDI (not an RV0 beat 0) releases
                                    the process, so a repeated ACK cannot answer a codeword
                                    two NDI toggles later.
@@ -350,6 +390,19 @@ an unstarted replay of its process was merged into that replay. The
 testbench found it (test=verdict, tests/cases/replay_two_queued.txt), and
 the queue of section 4.5 replaced the single pending bit.
 
+The protocol model gives each codeword of a process an age, so that it
+tells a codeword from the one two NDI toggles later, and writes parity in
+two steps, so that an abort can meet a retransmission under way. Its far
+end may start a codeword while anything of an earlier one is in flight. It
+checks that no second beat is sent with a later codeword, that no ACK or
+NACK is taken for another codeword and that a released receive process
+keeps no queued replay. Three constants give the earlier behaviour of the
+cancelled second beat, of the HELD state and of the release, and `make
+model-selftest` requires each to fail its own check. With the present
+behaviour the protocol model explores 6,427,472 states in 133 s and the
+pipeline model 4,089,592 states in 267 s (`make model`, four threads),
+with no error.
+
 Two limits remain and are stated here rather than removed. First, a one-bit
 NDI can still alias when a codeword vanishes entirely (every beat lost, or
 aborted with its beat 0 lost) and the next one also loses its beat 0.
@@ -357,8 +410,11 @@ Second, the 2-bit replay tag steps at every transmission of a process,
 empty and removed replays included, so the decoder must answer each replay
 before the fourth later transmission of the same process completes
 (interface document, section 4.3). The model checks two processes, two
-faults on one of them, one message in flight on each link and the 2-bit
-tag. Its decoder answers replays in any order within that bound, and a
+faults (losses and early timers on one process, encoder aborts on either),
+one message in flight on each link and the 2-bit tag. A HELD process
+becomes idle once nothing of its codeword is in flight, so an earlier end of
+the hold counts as a fault, which stands for TX_TIMEOUT covering the round
+trip. Its decoder answers replays in any order within that bound, and a
 replay of a process can start while an earlier one awaits its verdict, as
 in the block. Every completed transmission queues its own replay. With two
 faults a process reaches three queued replays, and the fourth, which needs
@@ -374,7 +430,8 @@ queued only behind a replay of the other process, and while two are queued
 the decoder is ready and only RV0 beat 0s arrive. Stalls and combined beats
 with a full queue are therefore left out. With the pending bit cleared at
 every take, as in the earlier sequencer, the model fails its queue
-invariant.
+invariant. It models no release, so the clearing of the queue at a release
+is checked only by the protocol model and the testbench.
 
 6 Clocks, resets and test
 =========================
@@ -406,6 +463,12 @@ the core domain, two in the APB domain). A further flip-flop without
 asynchronous clear follows the synchronizer and drives every synchronous
 reset and clock-gate enable of the domain, so reset assertion is timed like
 its release, and no register sees it at a different edge from another.
+
+Each reset also has a copy in the other domain. core_rst_n in the APB
+domain (two stages) clears CORE_READY and gives counter accesses PSLVERR.
+apb_rst_n in the core domain (three stages) holds the core's half of the
+transfer loop, so that the core's first loop after a core reset never
+closes on an APB half that its own reset has not yet cleared.
 
 All flip-flops except those in rst_sync use synchronous reset, because
 ASAP7's scan flop has no asynchronous reset. The clock-gate wrapper enables

@@ -972,18 +972,26 @@
 
   function automatic void start_replay(int slot);
     int pid;
+    int older;
     pid = replay_pid[slot];
     if (!rx_tag_known[pid]) begin
       rx_tag_known[pid] = 1;
       rx_tag_base[pid]  = (dec_tag - replay_index[slot]) & 3;
     end
-    // Older replays of the process that were aborted before they started are gone. Others
-    // stay queued, because the replays of one process may be sent in any order.
+    // A process sends its own replays oldest first. Older ones that were aborted before they
+    // started are gone, and an empty one sends nothing. An older one still owed is kept, so
+    // that it is checked when it comes.
+    older = NONE;
     for (int i = 0; i < REPLAY_SLOTS; i++) begin
       if (replay_used[i] && replay_pid[i] == pid && i != slot && replay_index[i] < replay_index[slot] && !replay_empty[i] &&
-          replay_aborted[i] && !replay_started[i]) begin
-        replay_used[i] = 0;
+          !replay_started[i]) begin
+        if (replay_aborted[i]) replay_used[i] = 0;
+        else if (older == NONE || replay_index[i] < replay_index[older]) older = i;
       end
+    end
+    if (older != NONE) begin
+      fail($sformatf("replay %0d of process %0d (tag %0d) sent before its older replay %0d (tag %0d)", replay_index[slot], pid,
+                     dec_tag, replay_index[older], (rx_tag_base[pid] + replay_index[older]) & 3));
     end
     if (replay_empty[slot]) begin
       detach_empty(slot, 0);

@@ -151,32 +151,32 @@
     replay_mark[pid] = replay_done_count[pid];
   endtask
 
-  // count whole replays since the mark, each with the same rows and one of consecutive tags from first_tag
+  // whole replays since the mark, each with the same rows, oldest first with tags from first_tag up
   task automatic expect_replays(int pid, int count, logic [15:0] rows, int first_tag, string what);
-    int          start;
-    int          index;
-    int          low;
-    logic [3:0]  tags;
+    int start;
+    int index;
+    int low;
+    int wanted;
     start = cycle;
     while (replay_done_count[pid] < replay_mark[pid] + count && cycle - start < 400) @(negedge core_clk);
     if (replay_done_count[pid] != replay_mark[pid] + count) begin
       fail($sformatf("%s: %0d replays of process %0d, expected %0d", what, replay_done_count[pid] - replay_mark[pid], pid, count));
     end
-    tags = '0;
-    low  = first_tag;
+    low = first_tag;
     for (int k = replay_mark[pid]; k < replay_done_count[pid]; k++) begin
       index = k % REPLAY_LOG;
       if (low == NONE) low = replay_log_tag[pid][index];
+      wanted = (low + k - replay_mark[pid]) & 3;
+      if (replay_log_tag[pid][index] != wanted) begin
+        fail($sformatf("%s: replay %0d of process %0d carries tag %0d, expected %0d", what, k - replay_mark[pid] + 1, pid,
+                       replay_log_tag[pid][index], wanted));
+      end
       if (replay_log_abort[pid][index]) begin
         fail($sformatf("%s: replay of process %0d tag %0d ended with dec_abort", what, pid, replay_log_tag[pid][index]));
       end else if (replay_log_rows[pid][index] != rows) begin
         fail($sformatf("%s: replay of process %0d tag %0d sent rows %04h, expected %04h", what, pid, replay_log_tag[pid][index],
                        replay_log_rows[pid][index], rows));
       end
-      tags[replay_log_tag[pid][index]] = 1'b1;
-    end
-    for (int t = 0; t < count && replay_done_count[pid] == replay_mark[pid] + count; t++) begin
-      if (!tags[(low + t) & 3]) fail($sformatf("%s: no replay of process %0d carried tag %0d", what, pid, (low + t) & 3));
     end
     replay_mark[pid] = replay_done_count[pid];
   endtask

@@ -329,6 +329,7 @@
 
   int fbi_head = 0;
   int fbi_tail = 0;
+  int fbi_last [PROCESSES] = '{default: -100};
   int fbi_direct_pid    [FBI_DEPTH];
   int fbi_direct_rv     [FBI_DEPTH];
   bit fbi_direct_nack   [FBI_DEPTH];
@@ -376,6 +377,7 @@
       slot = fbi_head % FBI_DEPTH;
       if (fbi_direct_forced[slot] || (core_rst_n && !inputs_ignored)) begin
         fbi_valid <= 1'b1;
+        fbi_last[fbi_direct_pid[slot]] = cycle + 1;
         fbi_pid   <= fbi_direct_pid[slot][2:0];
         fbi_rv    <= fbi_direct_rv[slot][1:0];
         fbi_nack  <= fbi_direct_nack[slot];
@@ -393,6 +395,7 @@
     end
     if (best == NONE) return;
     fbi_valid <= 1'b1;
+    fbi_last[best] = cycle + 1;
     fbi_pid   <= best[2:0];
     fbi_rv    <= far_rx_rv[best][1:0];
     fbi_nack  <= far_rx_nack[best];
@@ -456,7 +459,17 @@
     end else if (encoder_on && cycle + 1 >= encoder_pause_until && !(encoder_next == 0 && encoder_codewords == 0) &&
                  !random_percent(encoder_gap_percent)) begin
       beat = encoder_next;
-      if (random_percent(encoder_skip_percent)) beat = random_range(0, 15);
+
+      // An abort in the cycles around feedback for the same process meets it in the table in
+      // an order that the ports do not show, so no random beat goes there.
+      if (random_percent(encoder_skip_percent) && fbi_last[codeword_pid[codeword_serial % 16]] < cycle - GUARD_ABORT) begin
+        beat = random_range(0, 15);
+      end
+
+      // An out-of-sequence beat 0 goes to the lowest idle process other than the aborted one,
+      // or is dropped when there is none. A release in the last few cycles leaves that choice
+      // open, so a random beat 0 waits for a process that has been idle for a while.
+      if (beat == 0 && encoder_next != 0 && !idle_settled()) beat = encoder_next;
       encoder_from_plan = 0;
     end else begin
       return;

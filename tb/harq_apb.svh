@@ -152,6 +152,8 @@
   task automatic check_interrupts(string what);
     logic [31:0] status;
     logic [31:0] after;
+    int          read_cycle;
+    read_cycle = cycle;
     apb_read(REG_IRQ_STATUS, status);
     for (int i = 0; i < 6; i++) begin
       if (!count_unsure[i] && status[i] != count_moved[i]) begin
@@ -168,9 +170,10 @@
     if ((after & status) != 0) fail($sformatf("%s: IRQ_STATUS bits %02h survive their W1C write", what, after & status));
     repeat (3) @(posedge apb_clk);
     if (apb_irq != ((after[5:0] & apb_irq_enable[5:0]) != 0)) fail($sformatf("%s: apb_irq did not follow the W1C write", what));
+    // A counter that moves during the check may set its bit before or after the W1C write.
     for (int i = 0; i < 6; i++) begin
-      count_moved[i]  = 0;
-      count_unsure[i] = 0;
+      count_unsure[i] = count_moved[i] && count_moved_at[i] >= read_cycle;
+      count_moved[i]  = count_unsure[i];
     end
   endtask
 

@@ -18,6 +18,7 @@
   localparam int TX_IDLE           = 0;
   localparam int TX_SENDING        = 1;
   localparam int TX_ACTIVE         = 2;
+  localparam int TX_HELD           = 3;
 
   localparam int COUNT_RX_DROPPED    = 0;
   localparam int COUNT_RX_UNEXPECTED = 1;
@@ -42,9 +43,15 @@
   localparam int REPLAY_OVERDUE     = 12;
   localparam int REPLAY_LOG         = 8;
 
-  // A retransmission picked just before its process is released still reaches tx_*, up to
-  // the four cycles of the encoder path later.
-  localparam int RELEASE_LATENCY    = 4;
+  // A retransmission beat chosen before the event that cancels it still reaches tx_*. These
+  // are the latest cycles after that event on the ports for a first and a second beat.
+  localparam int RETX_FIRST_LATE    = 4;
+  localparam int RETX_SECOND_LATE   = 1;
+
+  // An aborted process leaves HELD this many cycles after TX_TIMEOUT from the abort beat on
+  // enc_*. The model frees it HELD_EARLY cycles before that, as it does for the ACTIVE timer.
+  localparam int HELD_LATENCY       = 1;
+  localparam int HELD_EARLY         = 4;
 
   // ==========================================================================
   // Errors
@@ -90,6 +97,7 @@
   int           count_slack  [6];
   bit           count_moved  [6];
   bit           count_unsure [6];
+  int           count_moved_at [6];
 
   // receive process table and soft buffer
   int           rx_state         [PROCESSES];
@@ -126,6 +134,7 @@
   bit           replay_waiting   [REPLAY_SLOTS];
   bit           replay_unanswered[REPLAY_SLOTS];
   bit           replay_unsure    [REPLAY_SLOTS];
+  bit           replay_released  [REPLAY_SLOTS];
 
   // replay on the decoder port
   int           dec_slot          = NONE;
@@ -322,7 +331,8 @@
 
   function automatic void count_add(int index);
     if (count_value[index] < 'hFFFF) count_value[index]++;
-    count_moved[index] = 1;
+    count_moved[index]    = 1;
+    count_moved_at[index] = cycle;
   endfunction
 
   function automatic void count_allow(int index);
@@ -352,18 +362,23 @@
     return 0;
   endfunction
 
-  // The sequencer is on a replay of another process, which still has a row to read that
-  // was valid when it was queued. At most five reads are in flight, counting the beat on
-  // dec_*, so five such rows above that beat mean that no later replay has been taken.
-  function automatic bit sequencer_busy(int pid);
+  // rows still to read above the held beat of the replay on dec_*
+  function automatic int held_rows();
     int slot;
     int rows;
-    if (!dec_valid || dec_abort || int'(dec_pid) == pid) return 0;
+    if (!dec_valid || dec_abort) return 0;
     slot = (dec_slot != NONE) ? dec_slot : find_replay(dec_pid, dec_tag);
     if (slot == NONE || replay_aborted[slot]) return 0;
     rows = 0;
     for (int r = int'(dec_row) + 1; r < 16; r++) rows += replay_required[slot][r] & rx_map[dec_pid][r];
-    return rows >= 5;
+    return rows;
+  endfunction
+
+  // The sequencer is on a replay of another process, which still has a row to read that
+  // was valid when it was queued. At most five reads are in flight, counting the beat on
+  // dec_*, so five such rows above that beat mean that no later replay has been taken.
+  function automatic bit sequencer_busy(int pid);
+    return dec_valid && int'(dec_pid) != pid && held_rows() >= 5;
   endfunction
 
   // replays of the process that have certainly not started
@@ -402,6 +417,14 @@
       if (tx_state[q] == TX_IDLE) return q;
     end
     return NONE;
+  endfunction
+
+  // a transmit process that the design has certainly seen idle
+  function automatic bit idle_settled();
+    for (int q = 0; q < PROCESSES; q++) begin
+      if (tx_state[q] == TX_IDLE && tx_idle_since[q] <= cycle - IDLE_SETTLE) return 1;
+    end
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -517,6 +540,42 @@
     end
   endfunction
 
+  // A release removes the process's queued replays unsent. The model's release can be a
+  // cycle or two away from the design's, so only a replay that waits behind three more rows
+  // of another replay than the sequencer can have in flight is surely still queued. Any other
+  // may have been taken, and is then sent whole with its verdict dropped.
+  function automatic void release_replays(logic [7:0] processes);
+    int rows;
+    bit removed [REPLAY_SLOTS];
+    bit released [REPLAY_SLOTS];
+    rows = held_rows();
+    for (int i = 0; i < REPLAY_SLOTS; i++) begin
+      removed[i]  = 0;
+      released[i] = 0;
+      if (!replay_used[i] || !processes[replay_pid[i]] || replay_aborted[i] || replay_started[i]) continue;
+      if (replay_waiting[i] && int'(dec_pid) != replay_pid[i] && rows >= 8) begin
+        removed[i]     = 1;
+        replay_used[i] = 0;
+      end else begin
+        if (replay_empty[i] && !replay_released[i]) count_allow(COUNT_RX_UNEXPECTED);
+        released[i]        = 1;
+        replay_released[i] = 1;
+      end
+    end
+
+    // the NACK of a removed empty replay is never sent, that of a released one may be
+    for (int k = 0; k < FEEDBACK_SLOTS; k++) begin
+      if (expect_used[k] && expect_kind[k] == FEEDBACK_EMPTY && expect_slot[k] != NONE) begin
+        if (removed[expect_slot[k]]) begin
+          expect_used[k] = 0;
+        end else if (released[expect_slot[k]]) begin
+          expect_optional[k] = 1;
+          expect_slot[k]     = NONE;
+        end
+      end
+    end
+  endfunction
+
   function automatic void queue_replay(int pid, int rv);
     int slot;
     bit behind;
@@ -555,6 +614,7 @@
     replay_waiting[slot]  = behind;
     replay_unanswered[slot] = 0;
     replay_unsure[slot]   = 0;
+    replay_released[slot] = 0;
     replay_empty[slot]    = (rx_map[pid] == 16'h0000);
     if (replay_empty[slot]) feedback_expect(pid, rv, 1'b1, FEEDBACK_EMPTY, slot);
   endfunction
@@ -697,6 +757,7 @@
       rx_state[pid] = RX_IDLE;
       rx_acked[pid] = 0;
       count_add(COUNT_RX_RELEASED);
+      release_replays(8'(1 << pid));
     end
   endfunction
 
@@ -717,6 +778,7 @@
       rx_state[pid] = RX_IDLE;
       rx_acked[pid] = 0;
       count_add(COUNT_RX_RELEASED);
+      release_replays(8'(1 << pid));
     end
   endfunction
 
@@ -739,6 +801,14 @@
     tx_queued[q]     = 0;
     tx_expiry[q]     = NONE;
     tx_idle_since[q] = cycle;
+  endfunction
+
+  // An aborted codeword's process is held for TX_TIMEOUT, so that an answer to that
+  // codeword cannot reach a later one. 0 acts as 1.
+  function automatic void transmit_hold(int q);
+    transmit_release(q);
+    tx_state[q]  = TX_HELD;
+    tx_expiry[q] = cycle + ((shadow_tx_timeout == 0) ? 1 : shadow_tx_timeout) + HELD_LATENCY;
   endfunction
 
   function automatic void transmit_nack_last(int q, bit by_timer);
@@ -799,7 +869,7 @@
   function automatic void abort_codeword();
     int q;
     q = codeword_pid[codeword_serial % 16];
-    if (tx_codeword[q] == codeword_serial && tx_state[q] != TX_IDLE) transmit_release(q);
+    if (tx_codeword[q] == codeword_serial && tx_state[q] != TX_IDLE) transmit_hold(q);
     tx_abort_cycle[q] = cycle;
     count_add(COUNT_TX_ABORTED);
   endfunction
@@ -834,6 +904,15 @@
     if (beat == 0) begin
       if (encoder_open) abort_codeword();
       encoder_discarding = 0;
+
+      // with no other process idle the beat is dropped like any out-of-sequence beat
+      if (encoder_open && lowest_idle() == NONE) begin
+        note("out-of-sequence beat 0 dropped, no transmit process idle");
+        encoder_discarding = 1;
+        encoder_expected   = 0;
+        encoder_open       = 0;
+        return;
+      end
       start_codeword();
       take_encoder_beat(0, data);
       encoder_expected = 1;
@@ -861,17 +940,19 @@
     assigned_last = seen;
     assigned_count++;
     if (seen == q) return;
+
+    // A lower process released too recently to be seen explains another choice. Any other
+    // choice fails, and the model then follows the design so that later beats are checked.
     if (!codeword_idle[slot][seen] || tx_state[seen] != TX_IDLE) begin
       fail($sformatf("codeword given to transmit process %0d, which was busy (expected %0d)", seen, q));
-      return;
-    end
-    for (int p = 0; p < seen; p++) begin
-      if (codeword_settled[slot][p]) begin
-        fail($sformatf("codeword given to transmit process %0d while lower process %0d was idle", seen, p));
-        return;
+    end else begin
+      for (int p = 0; p < seen; p++) begin
+        if (codeword_settled[slot][p]) begin
+          fail($sformatf("codeword given to transmit process %0d while lower process %0d was idle", seen, p));
+          break;
+        end
       end
     end
-    // The lower process was released too recently to be seen, so take the one the design chose.
     if (tx_codeword[q] == serial) begin
       tx_state[q]      = TX_IDLE;
       tx_ndi_model[q]  = !tx_ndi_model[q];
@@ -897,21 +978,30 @@
   // Timers and deadlines
   // ==========================================================================
   function automatic void model_timers();
+    logic [7:0] released;
+    released = '0;
     for (int p = 0; p < PROCESSES; p++) begin
       // The expiry cycles stay set, so the far end keeps clear of them on both sides.
       if ((rx_state[p] == RX_AWAIT_RETX || rx_state[p] == RX_RECEIVING) && rx_expiry[p] != NONE && cycle >= rx_expiry[p]) begin
         rx_state[p] = RX_IDLE;
         rx_acked[p] = 0;
         count_add(COUNT_RX_RELEASED);
+        released[p] = 1'b1;
       end
       if (rx_state[p] == RX_IDLE && rx_acked[p] && cycle >= rx_ack_expiry[p]) rx_acked[p] = 0;
     end
+    if (released != '0) release_replays(released);
     for (int q = 0; q < PROCESSES; q++) begin
       // The model acts a few cycles early and the far end keeps away from the expiry.
       if (tx_state[q] == TX_ACTIVE && !tx_queued[q] && tx_expiry[q] != NONE && cycle >= tx_expiry[q] - 4) begin
         tx_guard_from[q]  = tx_expiry[q] - GUARD_TIMER;
         tx_guard_until[q] = tx_expiry[q] + GUARD_TIMER;
         transmit_nack_last(q, 1'b1);
+      end
+      if (tx_state[q] == TX_HELD && cycle >= tx_expiry[q] - HELD_EARLY) begin
+        tx_state[q]      = TX_IDLE;
+        tx_expiry[q]     = NONE;
+        tx_idle_since[q] = cycle;
       end
     end
     for (int i = 0; i < FEEDBACK_SLOTS; i++) begin
@@ -978,14 +1068,14 @@
       rx_tag_known[pid] = 1;
       rx_tag_base[pid]  = (dec_tag - replay_index[slot]) & 3;
     end
-    // A process sends its own replays oldest first. Older ones that were aborted before they
-    // started are gone, and an empty one sends nothing. An older one still owed is kept, so
-    // that it is checked when it comes.
+    // A process sends its own replays oldest first. Older ones that were aborted or released
+    // before they started are gone, and an empty one sends nothing. An older one still owed
+    // is kept, so that it is checked when it comes.
     older = NONE;
     for (int i = 0; i < REPLAY_SLOTS; i++) begin
       if (replay_used[i] && replay_pid[i] == pid && i != slot && replay_index[i] < replay_index[slot] && !replay_empty[i] &&
           !replay_started[i]) begin
-        if (replay_aborted[i]) replay_used[i] = 0;
+        if (replay_aborted[i] || replay_released[i]) replay_used[i] = 0;
         else if (older == NONE || replay_index[i] < replay_index[older]) older = i;
       end
     end
@@ -1110,6 +1200,9 @@
     if (dec_valid || !dec_ready) dec_busy_cycle = cycle;
     if (dec_slot != NONE || cycle - dec_busy_cycle <= REPLAY_OVERDUE) return;
     for (int i = 0; i < REPLAY_SLOTS; i++) begin
+      if (replay_used[i] && replay_released[i] && !replay_started[i] && cycle - replay_queued[i] > REPLAY_OVERDUE) begin
+        replay_used[i] = 0;
+      end
       if (replay_used[i] && !replay_aborted[i] && !replay_empty[i] && !replay_started[i] &&
           cycle - replay_queued[i] > REPLAY_OVERDUE) begin
         fail($sformatf("replay %0d of process %0d (tag %0d), queued at cycle %0d, was not sent; dec_* idle since cycle %0d",
@@ -1213,10 +1306,9 @@
     q  = tx_pid;
     rv = tx_rv;
 
-    // A second beat is sent only while its RV is still queued. A release seen on the ports
-    // one cycle before the beat is too late to stop it.
+    // A second beat is sent only while its RV is still queued.
     if (retx_pid != NONE && retx_withheld) begin
-      if (q == retx_pid && rv == retx_rv && tx_beat == 1 && cycle - retx_stop_cycle > 1) begin
+      if (q == retx_pid && rv == retx_rv && tx_beat == 1 && cycle - retx_stop_cycle > RETX_SECOND_LATE) begin
         fail($sformatf("second beat of process %0d RV%0d sent %0d cycles after the process left that RV", q, rv,
                        cycle - retx_stop_cycle));
         retx_pid = NONE;
@@ -1254,14 +1346,13 @@
     end
 
     // picked before a release that reached the table first
-    if (tx_release_cycle[q] != NONE && cycle - tx_release_cycle[q] <= RELEASE_LATENCY && tx_release_rv[q] == rv &&
+    if (tx_release_cycle[q] != NONE && cycle - tx_release_cycle[q] <= RETX_FIRST_LATE && tx_release_rv[q] == rv &&
         !(tx_state[q] == TX_ACTIVE && tx_queued[q])) begin
       if (tx_data != tx_parity[q][2 * rv - 2]) begin
         fail($sformatf("retransmission process %0d RV%0d beat 0 carries %h, expected %h", q, rv, tx_data, tx_parity[q][2 * rv - 2]));
       end
       if (tx_ndi != tx_release_ndi[q]) fail($sformatf("retransmission of released process %0d has tx_ndi %0d", q, tx_ndi));
       note($sformatf("retransmission of process %0d RV%0d picked before its release", q, rv));
-      tx_release_cycle[q] = NONE;
       retx_pid         = q;
       retx_rv          = rv;
       retx_first_cycle = cycle;
@@ -1270,6 +1361,7 @@
       retx_serial      = tx_release_serial[q];
       retx_withheld    = 1;
       retx_stop_cycle  = tx_release_cycle[q];
+      tx_release_cycle[q] = NONE;
       retx_start_cycle[q] = cycle;
       return;
     end
@@ -1294,6 +1386,9 @@
     retx_withheld    = 0;
     retx_start_cycle[q] = cycle;
   endfunction
+
+  // An empty slot while a retransmission waits fails once for each stretch of such slots.
+  bit slot_wrong = 0;
 
   function automatic void check_modulator_port();
     int slot;
@@ -1334,16 +1429,22 @@
       check_retransmission();
       return;
     end
-    if (retx_pid != NONE && retx_withheld && cycle - retx_stop_cycle > 1) retx_pid = NONE;
+    if (retx_pid != NONE && retx_withheld && cycle - retx_stop_cycle > RETX_SECOND_LATE) retx_pid = NONE;
     waiting = retx_waiting_since();
     if (waiting != NONE && waiting <= cycle - RETX_SETTLE) begin
-      fail("tx_* slot left empty while a retransmission waited");
+      if (!slot_wrong) fail("tx_* slot left empty while a retransmission waited");
+      slot_wrong = 1;
+    end else begin
+      slot_wrong = 0;
     end
   endfunction
 
   // ==========================================================================
   // Encoder ready
   // ==========================================================================
+  // A wrong enc_ready fails once for each stretch of cycles.
+  bit ready_wrong = 0;
+
   function automatic void check_encoder_ready();
     bit idle;
     bit settled;
@@ -1369,8 +1470,15 @@
         if (tx_idle_since[q] <= cycle - IDLE_SETTLE) settled = 1;
       end
     end
-    if (enc_ready && !idle) fail("enc_ready high at a codeword boundary while every transmit process is busy");
-    if (!enc_ready && settled) fail("enc_ready low at a codeword boundary while a transmit process is idle");
+    if (enc_ready && !idle) begin
+      if (!ready_wrong) fail("enc_ready high at a codeword boundary while every transmit process is busy");
+      ready_wrong = 1;
+    end else if (!enc_ready && settled) begin
+      if (!ready_wrong) fail("enc_ready low at a codeword boundary while a transmit process is idle");
+      ready_wrong = 1;
+    end else begin
+      ready_wrong = 0;
+    end
   endfunction
 
   // ==========================================================================

@@ -234,14 +234,16 @@
     while (cycle < target) @(negedge core_clk);
   endtask
 
+  // The encoder has sent the codewords asked for, and every transmit process has been idle
+  // long enough for the design to see it so. A beat 0 sent earlier would abort a codeword.
   task automatic wait_transmit_idle(string what);
     int start;
     bit busy;
     start = cycle;
     do begin
       @(negedge core_clk);
-      busy = (retx_pid != NONE);
-      for (int q = 0; q < PROCESSES; q++) busy |= (tx_state[q] != TX_IDLE);
+      busy = (retx_pid != NONE) || encoder_open || encoder_codewords > 0 || encoder_plan_head != encoder_plan_tail;
+      for (int q = 0; q < PROCESSES; q++) busy |= (tx_state[q] != TX_IDLE) || (tx_idle_since[q] > cycle - IDLE_SETTLE);
     end while (busy && cycle - start < 4000);
     if (busy) fail($sformatf("%s: transmit processes still busy", what));
   endtask
@@ -1067,6 +1069,7 @@
     replay_queue_case();
     replay_queue_full();
     replay_empty_at_start();
+    release_removes_queued();
 
     // verdict for an idle process, then wrong tags before the right one
     @(negedge core_clk);
@@ -1290,6 +1293,82 @@
     end
   endtask
 
+  // release_removes_queued: with RX_TIMEOUT 40, process 6 completes RV0 behind the stalled
+  // replay of process 5, takes RV1 beat 0 and nothing more. The receive timer releases it, which
+  // removes its queued replay unsent, so nothing of process 6 reaches dec_*.
+  task automatic release_removes_queued();
+    bit ndi_ahead;
+    bit ndi;
+    int tag;
+    int start;
+    int beats;
+    int released;
+    int unexpected;
+    drain("before RX_TIMEOUT 40");
+    program_config(apb_rot_base, apb_rot_step, 40, apb_tx_timeout);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    check_counters("release_removes_queued, before");
+    released   = count_value[COUNT_RX_RELEASED];
+    unexpected = count_value[COUNT_RX_UNEXPECTED];
+    ndi_ahead  = next_ndi(5);
+    ndi        = next_ndi(6);
+    tag        = current_tag(6);
+
+    // process 5 holds the port, process 6 queues behind it and starts RV1
+    @(negedge core_clk);
+    decoder_hold = 1;
+    plan_verdict(5, PLAN_PASS);
+    plan_verdict(6, PLAN_FAIL);
+    send_transmission(5, 0, ndi_ahead, 16'h0000, 16'h0000);
+    wait_replay_visible(5, "release_removes_queued");
+    send_transmission(6, 0, ndi, 16'h0000, 16'h0000);
+    @(negedge core_clk);
+    push_beat(6, 1, 0, ndi, 1'b0, NONE, 1'b0, 1'b0);
+    wait_beats_sent("release_removes_queued");
+    start = cycle;
+    while (rx_state[6] != RX_IDLE && cycle - start < 100) @(negedge core_clk);
+    if (rx_state[6] != RX_IDLE) fail("release_removes_queued: the receive timer did not release process 6");
+    cycles(GUARD_TIMER);
+
+    // the decoder answers every replay it is sent, and none is of process 6
+    decoder_hold = 0;
+    beats = 0;
+    repeat (150) begin
+      @(negedge core_clk);
+      if (dec_valid && dec_ready && dec_pid == 3'd6) beats++;
+    end
+    if (beats != 0) fail($sformatf("release_removes_queued: %0d beats of process 6 on dec_* after its release", beats));
+    expect_replay(5, 16'h03FF, "release_removes_queued, process 5 ahead");
+    expect_feedback(5, 0, 1'b0, "release_removes_queued, process 5 ahead");
+    decoder_plan_head[6] = decoder_plan_tail[6];
+    check_counters("release_removes_queued");
+    if (count_value[COUNT_RX_RELEASED] != released + 1) begin
+      fail($sformatf("release_removes_queued: RX_RELEASED moved by %0d, expected 1", count_value[COUNT_RX_RELEASED] - released));
+    end
+    if (count_value[COUNT_RX_UNEXPECTED] != unexpected) begin
+      fail($sformatf("release_removes_queued: RX_UNEXPECTED moved by %0d, expected 0",
+                     count_value[COUNT_RX_UNEXPECTED] - unexpected));
+    end
+
+    // the removed replay kept its tag step, so the next codeword's replay carries the one after
+    drain("after RX_TIMEOUT 40");
+    program_config(apb_rot_base, apb_rot_step, 'h155, apb_tx_timeout);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    ndi = next_ndi(6);
+    plan_verdict(6, PLAN_PASS);
+    send_transmission(6, 0, ndi, 16'h0000, 16'h0000);
+    expect_replay(6, 16'h03FF, "release_removes_queued, next codeword");
+    if (replay_done_tag[6] != ((tag + 2) & 3)) begin
+      fail($sformatf("release_removes_queued: the next replay of process 6 carries tag %0d, expected %0d", replay_done_tag[6],
+                     (tag + 2) & 3));
+    end
+    expect_feedback(6, 0, 1'b0, "release_removes_queued, next codeword");
+  endtask
+
   // a replayed codeword on the process whose verdict the test sends itself
   task automatic other_codeword(int pid);
     bit ndi;
@@ -1492,10 +1571,10 @@
     push_feedback(q, 1, 1'b0, 1'b0);
     wait_transmit_idle("unexpected feedback");
 
-    // broken codewords: a skipped beat, a repeated beat, a new beat 0
+    // broken codewords: a skipped beat, a repeated beat, a new beat 0. Each abort holds its
+    // process, so the four codewords take four processes and only the last is answered.
     @(negedge core_clk);
-    q = lowest_idle();
-    plan_feedback(q, PLAN_ACK);
+    for (int p = 0; p < PROCESSES; p++) plan_feedback(p, PLAN_ACK);
     encoder_on = 0;
     push_encoder(0, 5);
     push_encoder(7, 15);
@@ -1505,6 +1584,7 @@
     push_encoder(0, 15);
     wait_encoder_plan("broken codewords");
     wait_transmit_idle("broken codewords");
+    for (int p = 0; p < PROCESSES; p++) receiver_plan_head[p] = receiver_plan_tail[p];
 
     // a codeword broken off while RV2 waits for its parity: RV2 is cancelled
     @(negedge core_clk);
@@ -1523,6 +1603,10 @@
     encoder_on = 1;
 
     retransmission_rounds();
+    retx_cut_by_abort('{14, 8, 16, 0, 0, 0}, 3, "retx_cut_by_abort");
+    retx_cut_by_abort('{14, 8, 8, 8, 16, 0}, 5, "retx_cut_by_abort, NDI back on the process");
+    late_ack_after_abort();
+    abort_with_none_idle();
 
     // retransmissions in the free slots while the encoder streams
     @(negedge core_clk);
@@ -1655,21 +1739,23 @@
     encoder_codewords = 1;
     wait_transmit_idle("codeword after a withheld second beat");
 
-    // model_feedback_ndi: an ACK of an aborted codeword does not release the next one
+    // model_feedback_ndi: an ACK of an aborted codeword does not release the next one, which
+    // goes to process 1 while process 0 is held
     plan_feedback(0, PLAN_SILENT);
-    plan_feedback(0, PLAN_SILENT);
-    plan_feedback(0, PLAN_ACK);
+    plan_feedback(1, PLAN_SILENT);
+    plan_feedback(1, PLAN_ACK);
     @(negedge core_clk);
     push_encoder(0, 12);
     push_encoder(0, 15);
     wait_encoder_plan("ACK of an aborted codeword");
     start = cycle;
-    while (!all_active(1) && cycle - start < 100) @(negedge core_clk);
+    while (!(tx_state[1] == TX_ACTIVE && !tx_queued[1]) && cycle - start < 100) @(negedge core_clk);
     cycles(GUARD_ABORT + 4);
-    push_feedback(0, 0, 1'b0, 1'b0, !tx_ndi_model[0]);
+    if (tx_state[0] != TX_HELD) fail("the aborted codeword's process 0 is not held");
+    push_feedback(0, 0, 1'b0, 1'b0, tx_ndi_model[0]);
     cycles(10);
-    if (tx_state[0] != TX_ACTIVE) fail("ACK with the aborted codeword's NDI released the next codeword");
-    push_feedback(0, 0, 1'b1, 1'b0);
+    if (tx_state[1] != TX_ACTIVE) fail("ACK of the aborted codeword released the next codeword");
+    push_feedback(1, 0, 1'b1, 1'b0);
     wait_transmit_idle("ACK of an aborted codeword");
 
     // RV1 on all eight back to back, each started while the one before still sends its
@@ -1696,6 +1782,8 @@
     set_tx_timeout('h2000);
     hold_processes(7, "abort during RV1");
     set_tx_timeout(1);
+    // The new codeword goes to a process above p, or is dropped while p is the only one not
+    // ACTIVE. Each round waits for every process from p up to be idle again.
     for (int p = PROCESSES - 1; p >= 0; p--) begin
       for (int cut = 12; cut <= 15; cut++) begin
         @(negedge core_clk);
@@ -1703,8 +1791,8 @@
         push_encoder(0, 15);
         wait_encoder_plan("abort during RV1");
         start = cycle;
-        while (!(tx_state[p] == TX_IDLE && retx_pid == NONE) && cycle - start < 200) @(negedge core_clk);
-        if (tx_state[p] != TX_IDLE) fail($sformatf("abort during RV1: process %0d still busy", p));
+        while (!(idle_from(p) && retx_pid == NONE) && cycle - start < 200) @(negedge core_clk);
+        if (!idle_from(p)) fail($sformatf("abort during RV1: a process from %0d up still busy", p));
         cycles(IDLE_SETTLE);
       end
       if (p > 0) release_process(p - 1, "abort during RV1");
@@ -1712,6 +1800,216 @@
     set_tx_timeout('h1A5);
     wait_transmit_idle("abort during RV1");
   endtask
+
+  // ==========================================================================
+  // Aborted codewords (tests/cases/retx_cut_by_abort.txt, late_ack_after_abort.txt)
+  // ==========================================================================
+  // Codewords of the given lengths back to back with TX_TIMEOUT 1. The first, A, is cut after
+  // beat 13 while its RV1 waits for a free slot, and every cut after it keeps the tx_* slots
+  // busy until the last codeword, which is whole. Nothing of A's RV1 may follow the abort later
+  // than a beat chosen before it can, and the last codeword sends its own RV1.
+  task automatic retx_cut_by_abort(int lengths [6], int count, string what);
+    logic [63:0] first_parity [4];
+    logic [63:0] last_parity  [2];
+    int          p;
+    int          total;
+    int          last_start;
+    int          taken;
+    int          abort_cycle;
+    int          last_pid;
+    int          last_beats;
+    int          first_seen;
+    int          start;
+    wait_transmit_idle(what);
+    for (int q = 0; q < PROCESSES; q++) receiver_plan_head[q] = receiver_plan_tail[q];
+    set_tx_timeout(1);
+    @(negedge core_clk);
+    p     = lowest_idle();
+    total = 0;
+    for (int k = 0; k < count; k++) begin
+      push_encoder(0, lengths[k] - 1);
+      total += lengths[k];
+    end
+    last_start  = total - lengths[count - 1];
+    taken       = 0;
+    abort_cycle = NONE;
+    last_pid    = NONE;
+    last_beats  = 0;
+    first_seen  = 0;
+
+    // encoder beats and tx_* cycle by cycle
+    start = cycle;
+    while (last_beats < 2 && cycle - start < 400) begin
+      @(negedge core_clk);
+      if (enc_valid && enc_ready) begin
+        if (taken >= 10 && taken < 14) first_parity[taken - 10] = enc_data;
+        if (taken == lengths[0]) abort_cycle = cycle;
+        if (taken == last_start + 10 || taken == last_start + 11) last_parity[taken - last_start - 10] = enc_data;
+        taken++;
+      end
+      if (!tx_valid || tx_rv != 2'd1) continue;
+      if (tx_pid == p && taken > 10 + int'(tx_beat[0]) && tx_data == first_parity[tx_beat[0]] &&
+          !(taken > last_start + 11 && tx_data == last_parity[tx_beat[0]])) begin
+        first_seen |= 1 << tx_beat[0];
+        if (abort_cycle != NONE && cycle - abort_cycle > (tx_beat[0] ? RETX_SECOND_LATE : RETX_FIRST_LATE)) begin
+          fail($sformatf("%s: beat %0d of A's RV1 on tx_* %0d cycles after A was aborted", what, tx_beat, cycle - abort_cycle));
+        end
+      end else if (taken > last_start + 11 && tx_data == last_parity[last_beats] && tx_beat == 4'(last_beats) &&
+                   (last_pid == NONE || tx_pid == last_pid)) begin
+        last_pid = tx_pid;
+        last_beats++;
+      end else if (taken > last_start + 9) begin
+        fail($sformatf("%s: RV1 beat %0d of process %0d carries %h, not the last codeword's parity beat %0d", what, tx_beat,
+                       tx_pid, tx_data, 10 + last_beats));
+      end
+    end
+    note($sformatf("%s: A on process %0d, beats of A's RV1 on tx_* %02b, last codeword on process %0d", what, p,
+                   first_seen, last_pid));
+    if (last_beats < 2) fail($sformatf("%s: the last codeword's RV1 was not sent as its parity beats 10 and 11", what));
+    wait_transmit_idle(what);
+    set_tx_timeout('h1A5);
+  endtask
+
+  // late_ack_after_abort: A on process p is answered after two aborts have started B and C. The
+  // aborted processes are held, so B and C go to other processes, A's ACK is dropped, and the
+  // NACK for C queues C's RV1. Once its hold ends, p takes a codeword again.
+  task automatic late_ack_after_abort();
+    int p;
+    int b;
+    int c;
+    int start;
+    int retx;
+    int unexpected;
+    int aborted;
+    bit first_ndi;
+    wait_transmit_idle("late_ack_after_abort");
+    for (int q = 0; q < PROCESSES; q++) receiver_plan_head[q] = receiver_plan_tail[q];
+    set_tx_timeout(600);
+    check_counters("late_ack_after_abort, before");
+    unexpected = count_value[COUNT_FB_UNEXPECTED];
+    aborted    = count_value[COUNT_TX_ABORTED];
+
+    // A, beats 0 to 12, with its RV0 on tx_*
+    @(negedge core_clk);
+    p = lowest_idle();
+    push_encoder(0, 12);
+    wait_encoder_plan("late_ack_after_abort, A");
+    start = cycle;
+    while (tx_state[p] != TX_ACTIVE && cycle - start < 40) @(negedge core_clk);
+    first_ndi = tx_ndi_model[p];
+    cycles(40);
+
+    // B aborts A, C aborts B
+    push_encoder(0, 3);
+    push_encoder(0, 15);
+    wait_encoder_plan("late_ack_after_abort, B and C");
+    b = codeword_pid[(codeword_serial - 1) % 16];
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      c = codeword_pid[codeword_serial % 16];
+    end while (!(!codeword_tentative[codeword_serial % 16] && tx_state[c] == TX_ACTIVE) && cycle - start < 40);
+    if (b == p || c == p || c == b) fail($sformatf("late_ack_after_abort: A, B and C on processes %0d, %0d and %0d", p, b, c));
+    if (tx_state[p] != TX_HELD || tx_state[b] != TX_HELD) fail("late_ack_after_abort: the aborted processes are not held");
+
+    // A's ACK five cycles after C's beat 9, C's NACK five cycles later
+    wait_until(tx_active_cycle[c] + 4);
+    push_feedback(p, 0, 1'b0, 1'b0, first_ndi);
+    cycles(5);
+    retx = retx_count[c];
+    plan_feedback(c, PLAN_ACK);
+    push_feedback(c, 0, 1'b1, 1'b0);
+    start = cycle;
+    while (retx_count[c] == retx && cycle - start < 100) @(negedge core_clk);
+    if (retx_count[c] == retx) fail("late_ack_after_abort: the NACK for C sent no RV1");
+    check_counters("late_ack_after_abort");
+    if (count_value[COUNT_FB_UNEXPECTED] != unexpected + 1) begin
+      fail($sformatf("late_ack_after_abort: FB_UNEXPECTED moved by %0d, expected 1",
+                     count_value[COUNT_FB_UNEXPECTED] - unexpected));
+    end
+    if (count_value[COUNT_TX_ABORTED] != aborted + 2) begin
+      fail($sformatf("late_ack_after_abort: TX_ABORTED moved by %0d, expected 2", count_value[COUNT_TX_ABORTED] - aborted));
+    end
+
+    // the hold ends at timer zero and p is given the next codeword
+    start = cycle;
+    while (tx_state[p] != TX_IDLE && cycle - start < 1000) @(negedge core_clk);
+    cycles(IDLE_SETTLE);
+    if (lowest_idle() != p) fail($sformatf("late_ack_after_abort: process %0d is not the lowest idle after its hold", p));
+    plan_feedback(p, PLAN_ACK);
+    push_encoder(0, 15);
+    wait_encoder_plan("late_ack_after_abort, after the hold");
+    start = cycle;
+    while (codeword_tentative[codeword_serial % 16] && cycle - start < 20) @(negedge core_clk);
+    if (codeword_pid[codeword_serial % 16] != p) begin
+      fail($sformatf("late_ack_after_abort: the codeword after the hold went to process %0d, expected %0d",
+                     codeword_pid[codeword_serial % 16], p));
+    end
+    wait_transmit_idle("late_ack_after_abort");
+    set_tx_timeout('h1A5);
+  endtask
+
+  // An out-of-sequence beat 0 while every other process is ACTIVE is dropped, and so are the
+  // beats after it until the next beat 0, which waits for the aborted process's hold to end.
+  task automatic abort_with_none_idle();
+    int taken;
+    int drop_cycle;
+    int resume_cycle;
+    int held;
+    int start;
+    int aborted;
+    set_tx_timeout('h2000);
+    hold_processes(7, "beat 0 with no process idle");
+    set_tx_timeout(300);
+    check_counters("beat 0 with no process idle, before");
+    aborted = count_value[COUNT_TX_ABORTED];
+    @(negedge core_clk);
+    push_encoder(0, 12);
+    push_encoder(0, 15);
+    push_encoder(0, 15);
+    taken        = 0;
+    drop_cycle   = NONE;
+    resume_cycle = NONE;
+    start = cycle;
+    while (taken < 45 && cycle - start < 1000) begin
+      @(negedge core_clk);
+      if (enc_valid && enc_ready) begin
+        if (taken == 13) drop_cycle = cycle;
+        if (drop_cycle != NONE && resume_cycle == NONE && cycle > drop_cycle) resume_cycle = cycle;
+        taken++;
+      end
+    end
+    held = resume_cycle - drop_cycle;
+    if (resume_cycle == NONE) begin
+      fail("beat 0 with no process idle: the encoder beats were not taken again");
+    end else begin
+      note($sformatf("beat 0 with no process idle: encoder beats taken again %0d cycles after the abort, TX_TIMEOUT 300", held));
+      if (held < 300 + HELD_LATENCY - HELD_EARLY || held > 300 + HELD_LATENCY + HELD_EARLY) begin
+        fail($sformatf("beat 0 with no process idle: the hold of process 7 ended %0d cycles after the abort, TX_TIMEOUT 300", held));
+      end
+    end
+    start = cycle;
+    while (codeword_tentative[codeword_serial % 16] && cycle - start < 20) @(negedge core_clk);
+    if (codeword_pid[codeword_serial % 16] != 7) begin
+      fail($sformatf("beat 0 with no process idle: the next codeword went to process %0d, expected 7",
+                     codeword_pid[codeword_serial % 16]));
+    end
+    check_counters("beat 0 with no process idle");
+    if (count_value[COUNT_TX_ABORTED] != aborted + 1) begin
+      fail($sformatf("beat 0 with no process idle: TX_ABORTED moved by %0d, expected 1", count_value[COUNT_TX_ABORTED] - aborted));
+    end
+    start = cycle;
+    while (tx_state[7] != TX_ACTIVE && cycle - start < 40) @(negedge core_clk);
+    cycles(GUARD_ABORT + 4);
+    for (int q = 0; q < PROCESSES; q++) release_process(q, "beat 0 with no process idle");
+    set_tx_timeout('h1A5);
+    wait_transmit_idle("beat 0 with no process idle");
+  endtask
+
+  function automatic bit idle_from(int first);
+    for (int q = first; q < PROCESSES; q++) if (tx_state[q] != TX_IDLE) return 0;
+    return 1;
+  endfunction
 
   function automatic int retx_total(logic [7:0] processes);
     int total;
@@ -1845,6 +2143,14 @@
     repeat (4) @(posedge apb_clk);
     apb_expect(REG_ROT_STEP, 32'h0, "after a write in the first cycle after an APB reset");
     wait_core_ready("second APB reset");
+
+    // pslverr_write_at_release, with a known configuration in the core
+    program_config(32'h0B16_212C, 32'h0000_0005, 300, 450);
+    #(2100.0);
+    @(negedge core_clk);
+    shadow_from_apb();
+    pslverr_write_at_release(REG_IRQ_ENABLE, 32'h0000_0015);
+    pslverr_write_at_release(REG_ROT_STEP, 32'h0000_002A);
     traffic_mixed();
     cycles(800);
 
@@ -1860,6 +2166,38 @@
     drain("APB reset");
     check_counters("APB reset");
     print_latencies();
+  endtask
+
+  // pslverr_write_at_release: the setup phase of a write runs from the second to the third
+  // apb_clk edge after apb_rst_n rises, so its response is registered while the domain is
+  // still in reset and its access phase ends after the release. The write must either end
+  // with pslverr and change nothing, the fresh flag included, or end without and be written.
+  task automatic pslverr_write_at_release(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] wanted;
+    bit          error;
+    string       ending;
+    apb_reset(8.0 * apb_period, 1'b0);
+    @(posedge apb_clk);
+    apb_access(1'b1, address, data, unused, error);
+    ending = "without";
+    if (error) ending = "with";
+    note($sformatf("pslverr_write_at_release: write of %08h to %03h ended %s pslverr", data, address, ending));
+    if (!error) apb_note_write(address, data);
+    apb_read(address, value);
+    wanted = (address == REG_IRQ_ENABLE) ? apb_irq_enable : apb_rot_step;
+    if (value !== wanted) begin
+      fail($sformatf("pslverr_write_at_release: register %03h reads %08h after a write that ended %s pslverr, expected %08h",
+                     address, value, ending, wanted));
+    end
+
+    // the core takes the write only if it was made
+    wait_core_ready("pslverr_write_at_release");
+    #(2100.0);
+    @(negedge core_clk);
+    if (apb_fresh) shadow_from_apb();
+    quick_check(1, "pslverr_write_at_release, configuration in the core");
   endtask
 
   // ==========================================================================
@@ -1924,13 +2262,17 @@
     core_rst_n = 1'b1;
   endtask
 
+  // APB reset assertion behind the core reset, ns
+  real apb_reset_behind [3] = '{0.0, 6.0, 12.0};
+
   task automatic test_reset_sweep();
     int   offset;
     int   pid;
     logic [31:0] base;
     logic [31:0] step;
 
-    // no reset at first, random inputs, then both resets together at minimum length
+    // no reset at first, random inputs, then both resets at minimum length, the APB one
+    // 11.4 ns behind, and the reset configuration in use with nothing written
     core_rst_n = 1'b1;
     apb_rst_n  = 1'b1;
     garbage_inputs(300);
@@ -1944,7 +2286,8 @@
         core_rst_n = 1'b1;
       end
       begin
-        #(0.4);
+        @(negedge core_rst_n);
+        #(11.4);
         apb_rst_n = 1'b0;
         apb_model_reset();
         #(8.0 * apb_period);
@@ -1953,13 +2296,13 @@
     join
     repeat (4) @(posedge apb_clk);
     wait_core_ready("resets from a random state");
+    expect_reset_configuration(0, "resets from a random state");
     base = random_base();
     step = 32'(random_range(1, 63));
     program_config(base, step, 300, 500);
     #(2100.0);
     @(negedge core_clk);
     shadow_from_apb();
-    inputs_ignored = 0;
     pid = 0;
     quick_check(pid, "after resets from a random state");
 
@@ -2030,9 +2373,80 @@
       quick_check(pid, "after both resets");
     end
 
+    // apb_reset_behind_core, at each core_clk cycle of an apb_clk cycle of the loop
+    for (int apb_edge = 0; apb_edge < 6; apb_edge++) begin
+      for (int delay = -1; delay < 10; delay++) begin
+        foreach (apb_reset_behind[k]) begin
+          pid = (pid + 1) % PROCESSES;
+          apb_reset_behind_core(apb_edge, delay, apb_reset_behind[k], pid);
+        end
+      end
+    end
+
     drain("reset sweep");
     check_counters("reset sweep");
     print_latencies();
+  endtask
+
+  // The configuration in use is the reset one: the registers read their reset values, rows 0
+  // and 9 of a replay have rotation 0, and neither timer runs out within 120 cycles. For the
+  // timers, beat 9 comes 120 cycles after beat 0, and a codeword's RV0 is left unanswered as long.
+  task automatic expect_reset_configuration(int pid, string what);
+    bit ndi;
+    int q;
+    int errors;
+    apb_expect(REG_ROT_BASE, 32'h0, what);
+    apb_expect(REG_ROT_STEP, 32'h0, what);
+    apb_expect(REG_RX_TIMEOUT, 32'h400, what);
+    apb_expect(REG_TX_TIMEOUT, 32'h400, what);
+    recover_core(what);
+    far_on = 0;
+    errors = error_count;
+    quick_check(pid, what);
+    if (error_count != errors) fail($sformatf("%s: the replay does not have the rotation of the reset configuration", what));
+
+    @(negedge core_clk);
+    ndi = next_ndi(pid);
+    mark(pid);
+    plan_verdict(pid, PLAN_PASS);
+    q = lowest_idle();
+    plan_feedback(q, PLAN_SILENT);
+    push_encoder(0, 15);
+    push_beat(pid, 0, 0, ndi, 1'b0, 8, 1'b1, 1'b0);
+    cycles(120);
+    push_beat(pid, 0, 9, ndi, 1'b0, 8, 1'b1, 1'b0);
+    wait_beats_sent(what);
+    expect_replay(pid, 16'h0201, what);
+    expect_feedback(pid, 0, 1'b0, what);
+    push_feedback(q, 0, 1'b0, 1'b0);
+    wait_transmit_idle(what);
+  endtask
+
+  // apb_reset_behind_core: the APB registers hold another configuration than the reset one
+  // while the loop runs. core_rst_n is asserted at a set point of the loop and apb_rst_n the
+  // given time after it, and nothing is written afterwards. The core's first loop after its
+  // reset must load what the registers then read.
+  task automatic apb_reset_behind_core(int apb_edge, int delay, real behind, int pid);
+    string what;
+    what = $sformatf("apb_reset_behind_core, %0d cycles from apb_clk edge %0d, APB reset %0.1f ns behind", delay, apb_edge,
+                     behind);
+    program_config(32'h2D1E_0F21, 32'h0000_0015, 'h60, 'h40);
+    core_reset(16.0 * core_period, 1'b1);
+    while (!enc_ready) @(negedge core_clk);
+    fork
+      core_reset_after_apb(apb_edge + 1, apb_period + delay * core_period, what);
+      begin
+        @(negedge core_rst_n);
+        #(behind);
+        apb_rst_n = 1'b0;
+        apb_model_reset();
+        #(8.0 * apb_period);
+        apb_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge apb_clk);
+    wait_core_ready(what);
+    expect_reset_configuration(pid, what);
   endtask
 
   // ==========================================================================

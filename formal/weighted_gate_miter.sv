@@ -124,6 +124,7 @@ module weighted_gate_miter (
   logic        beat_new;
   logic        beat_release;
   logic        beat_complete;
+  logic [7:0]  process_released;
   logic [15:0] replay_tags;
 
   rx_datapath u_original (
@@ -152,6 +153,7 @@ module weighted_gate_miter (
     .beat_new           (beat_new),
     .beat_release       (beat_release),
     .beat_complete      (beat_complete),
+    .process_released   (process_released),
     .replay_tags        (replay_tags),
     .replay_empty_valid (original_replay_empty_valid),
     .replay_empty_pid   (original_replay_empty_pid),
@@ -192,6 +194,7 @@ module weighted_gate_miter (
     .beat_new           (beat_new),
     .beat_release       (beat_release),
     .beat_complete      (beat_complete),
+    .process_released   (process_released),
     .replay_tags        (replay_tags),
     .replay_empty_valid (mutant_replay_empty_valid),
     .replay_empty_pid   (mutant_replay_empty_pid),
@@ -228,6 +231,7 @@ module weighted_gate_miter (
     .beat_new           (beat_new),
     .beat_release       (beat_release),
     .beat_complete      (beat_complete),
+    .process_released   (process_released),
     .replay_tags        (replay_tags),
     .replay_empty_valid (original_replay_empty_valid),
     .replay_empty_pid   (original_replay_empty_pid),
@@ -329,7 +333,7 @@ module weighted_gate_miter (
   assign same[12] = `SAME(u_combine_lanes.u_result_gate.g_wide.u_icg.enable_held);
 
   // replay sequencer
-  assign same[13] = `SAME(u_replay_feed.pending) & `SAME(u_replay_feed.priority_mask);
+  assign same[13] = `SAME(u_replay_feed.pending) & `SAME(u_replay_feed.head_tags) & `SAME(u_replay_feed.priority_mask);
   assign same[14] = `SAME(u_replay_feed.active) & `SAME(u_replay_feed.aborting);
   assign same[15] = `SAME(u_replay_feed.active_process) & `SAME(u_replay_feed.active_pid) & `SAME(u_replay_feed.active_tag);
   assign same[16] = `SAME(u_replay_feed.row_mask);

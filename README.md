@@ -37,8 +37,8 @@ item stands in signoff/pending with its figure and cause (section "Open
 items"). harq_engine 1.1 is commit c51e6a7 (runs 12 and 13) and 1.0 is
 commit ac22060 (run 10).
 
-Main has moved on from release 1.2 in three ways, none yet through a
-clean build to sign-off (runs/17_trunk_cells.rst):
+Main has moved on from release 1.2 in four ways, none yet through a
+clean build to sign-off (runs/17_trunk_cells.rst, runs/18_port_repairs.rst):
 
 - The last router work runs as two stages in separate openroad sessions
   with the trunks held as FIXED wire, first with keep-outs round them and
@@ -60,6 +60,12 @@ clean build to sign-off (runs/17_trunk_cells.rst):
   model reads rows at each read. The RTL of release 1.2 sends one replay
   where the interface document queues two (test=verdict), and commit
   3169dce changed replay_feed for that test (section "RTL freeze").
+- Five defects at the ports are repaired in one RTL change, each with a
+  bench case that fails before it: APB writes answered with PSLVERR, the
+  order of the two resets at power-up, a cancelled retransmission's second
+  beat, queued replays kept at a receive-timer release, and a late ACK
+  after two aborts (section "RTL freeze"). The documents, the reference
+  model and the protocol model follow them.
 
 ## Targets and results
 
@@ -76,8 +82,8 @@ of runs 12 and 13 (runs/16_release.rst).
 | Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 16, `make signoff` (bench, test=workload) |
 | Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
 | Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
-| Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches (main at f4a9662: 99.68%, 99.59%) | run 10 and run 11 (12 bench runs); main's in its CI run; also in CI |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`); main at f4a9662 the same, with the same survivors, not proved again | run 11; main's in its CI run |
+| Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches (main at 6499dc4: 99.69%, 99.59%) | run 10 and run 11 (12 bench runs); main's in its CI run; also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`); main at 6499dc4 the same, with the same survivors 8 and 24 (both proved again on its RTL, see "Open items") | run 11; main's in its CI run |
 | Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 16, `make clock-check` |
 | Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 16, `make clock-check` |
 | Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 16, `make clock-check` |
@@ -131,11 +137,21 @@ with the height 1.3 times the width (specification, section 8.1).
   beside the trunks on that placement triggers it, and its cause in the
   placement was not found (runs/17_trunk_cells.rst). The target is still missed after
   this fifth method, and the block is not signed off.
-- **Main not yet built.** The RTL change of 3169dce, the two-session
-  router stage and the new bench cases have not been through a clean
-  `make signoff`, so main's timing, layout and views are not known, and
+- **Main not yet built to sign-off.** The RTL changes of 3169dce,
+  b164872 and 302dbe3, the two-session router stage and the new bench
+  cases have not been through a clean `make signoff`. Trial run 18 laid
+  out main's RTL from a clean clone of a trial commit with the same RTL
+  (runs/18_port_repairs.rst) and reached 5_6_keepout without sign-off.
+  Its setup at SS was +26.7 ps after detailed routing and -10.5 ps after
+  the second ECO round, whose transition repair put two BUFx2 on the path
+  from a receive timer to a soft-buffer read enable.
   views/ still holds release 1.2's abstract, which sign-off's rebuilt
-  check will compare against main's next build.
+  check will compare against main's next build, so the release run needs
+  `make copy-views` and a commit before `signoff run --release`.
+- **Equivalence proofs on main's RTL.** `make equiv` proves both
+  survivors on 6499dc4's RTL (mutant 24 in 159 s, mutant 8 in 4,163 s)
+  once mutant 8's miter connects the new process_released input and
+  includes replay_feed's head tags in its common start state (1103c64).
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).
@@ -150,6 +166,22 @@ with the height 1.3 times the width (specification, section 8.1).
   release, and nothing in the bench checks which states it reaches; the
   bench model's paths that allow either outcome when it cannot tell
   whether a replay has started are reached by no run.
+- Weaknesses of the port repairs and their cases: apb_reset_behind_core
+  starts from a running loop, not a random power-up (the bench sets no
+  flop inside the block), and its sweep meets the defect's window of about
+  1 ns in 2 of 198 rounds on the RTL before the repair; random runs never
+  drop an out-of-sequence beat 0, which only abort_with_none_idle drives;
+  the bench's HELD timing is calibrated to the RTL (one cycle, with a
+  margin of four); the hold after an abort protects only while TX_TIMEOUT
+  covers the far end's answer (integration notes, section 8); a first beat
+  chosen before an ACK can still follow it by four cycles (interface
+  document, section 6.2); signoff's Verilator build of the bench leaves
+  the RTL's assertions out, so they were run only in a separate Verilator
+  build of 6499dc4's bench and RTL with --assert, outside the repository
+  (12 of 12 runs passed, no assertion fired); nothing in
+  the repository runs the reference model's --check (76 cases, all pass,
+  by hand); and the pipeline Murphi model takes 334 s at two threads,
+  over model.mk's 300 s limit, and passes at its four.
 
 ## RTL freeze
 
@@ -159,8 +191,24 @@ failing test, named in its commit. The first such change follows release
 1.2: test=verdict (case replay_queue_case) showed replay_feed merging a
 transmission completed behind an unstarted replay of its process into that
 replay, and the replay queue of specification section 4.5 replaced its
-single pending bit. That RTL has passed the bench, coverage, mutants and
-both Murphi models, but has not been through the flow.
+single pending bit. Five defects at the ports were then repaired in one
+change, each with the case of the testbench that fails on the RTL before
+it (6c439d6) and passes after:
+
+| Defect | Repair | Case |
+|---|---|---|
+| An APB write answered with PSLVERR at the end of the APB reset still landed | apb_regs: a write, a W1C and the fresh flag act only without PSLVERR | test=apb_reset, pslverr_write_at_release |
+| With apb_rst_n a few ns behind core_rst_n, the core's first loop could load the APB half's power-up contents | u_apb_rst_core_sync brings apb_rst_n into the core domain, and the core's half of the loop holds while it is asserted | test=reset_sweep, apb_reset_behind_core |
+| A cancelled retransmission sent its second beat with a later codeword | tx_path: any cancel drops the pending second beat | test=transmit, retx_cut_by_abort |
+| A receive-timer release kept the process's queued replay | proc_ctrl passes every release to replay_feed, which empties the queue | test=verdict, release_removes_queued |
+| A late ACK for an aborted codeword released the codeword two NDI toggles later | tx_table: an aborted process is HELD for TX_TIMEOUT cycles | test=transmit, late_ack_after_abort and abort_with_none_idle |
+
+The RTL of main (commits b164872 and 302dbe3 over 3169dce) has passed the
+bench, coverage and mutants (99.69% of lines, 99.59% of branches,
+28 of 30 and 20 of 20 mutants, `signoff run --only
+lock,design,bench,coverage,mutants` on a clean clone of 6499dc4) and both
+Murphi models (specification, section 5.4). Its layout is trial run 18
+(runs/18_port_repairs.rst), which has not reached sign-off.
 
 ## Using it
 

@@ -724,4 +724,8 @@ layout and every release to 1.2 were built from. From then on a change to
 rtl/ needs a reason from a report, a review finding or a failing test, and
 the commit that makes it names that reason. Commit 3169dce is the first:
 test=verdict (case replay_queue_case) failed, and the replay queue of
-section 4.5 replaced the single pending bit of each process.
+section 4.5 replaced the single pending bit of each process. Commits
+b164872 and 302dbe3 repair five defects at the ports, each named by the
+case that failed before it: test=apb_reset (pslverr_write_at_release),
+test=reset_sweep (apb_reset_behind_core), test=transmit (retx_cut_by_abort,
+late_ack_after_abort) and test=verdict (release_removes_queued).

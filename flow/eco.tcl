@@ -71,6 +71,19 @@ proc net_prints {} {
   return $prints
 }
 
+# The resizer estimates only the nets that it makes or changes, and only
+# once a source of estimates is set. Without one it timed its new nets on
+# wire-load models (EST-0027): in run 18 a slew repair of the second round
+# put two buffers on a timer-to-read-enable path and left -10.5 ps at SS
+# that its setup repair never saw. Placement estimates are set for every
+# net and the extraction is then read again over them, so the unchanged
+# nets keep their extracted parasitics and the changed nets are estimated.
+# On run 18's second-round input this saw -10.6 ps after the slew repair
+# and ended the setup repair at +18.0 ps (runs/19_eco_estimates.rst).
+estimate_parasitics -placement
+read_spef -corner slow $flow_dir/$eco_input.spef
+read_spef -corner fast $flow_dir/$eco_input.spef
+
 set before [net_prints]
 set masters [instance_masters]
 global_route -start_incremental

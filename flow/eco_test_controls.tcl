@@ -60,6 +60,13 @@ proc net_prints {} {
   return $prints
 }
 
+# As in flow/eco.tcl: placement estimates under the extraction, so that
+# the nets that this repair makes or changes are timed on estimates and
+# every other net on its extracted parasitics, not on wire-load models.
+estimate_parasitics -placement
+read_spef -corner slow $flow_dir/5_4_eco.spef
+read_spef -corner fast $flow_dir/5_4_eco.spef
+
 set before [net_prints]
 set masters [instance_masters]
 global_route -start_incremental

@@ -98,8 +98,12 @@ puts "drc_repair: [llength $beside] nets beside the trunks routed again"
 foreach net $beside {
   odb::dbWire_destroy [$net getWire]
 }
+# The pass stops after 16 router iterations. In run 20 its count went
+# 9857, 845, 448, 47, 11, 10, 8, 8 and 6 in iterations 0 to 8, about 23
+# minutes, and then stayed at 6 through iteration 64 for another 85
+# minutes; the fresh pass of the next stage mended those 6.
 set keepout_report $flow_dir/5_6_keepout_drc.rpt
-detailed_route -output_drc $keepout_report -verbose 1
+detailed_route -output_drc $keepout_report -verbose 1 -droute_end_iter 16
 puts "drc_repair: [detailed_route_num_drvs] router violations with the keep-outs"
 trunk_layout_check $trunks $trunk_layout
 if {![design_is_routed]} {

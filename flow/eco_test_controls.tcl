@@ -70,7 +70,11 @@ read_spef -corner fast $flow_dir/5_4_eco.spef
 set before [net_prints]
 set masters [instance_masters]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# The margin is 20%, as after global routing: in run 20 the two DRC
+# repair stages rerouted 4,203 nets, and one clock gate's enable net grew
+# from 13.1 to 16.1 fF and ended at 65.6 ps of slew at SS, over the 60 ps
+# limit, after it had met the ECO rounds' 54 ps target.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_controls
 report_timing_summary "func after the test-control repair"
 

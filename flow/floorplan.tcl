@@ -39,16 +39,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is 1.3 times as tall as wide at 52% starting utilization. Width
-# is a whole number of sites and height a whole number of row pairs.
-set utilization 0.52
+# The outline was fixed at the RTL freeze, from the synthesized area of
+# that netlist at 52% starting utilization with the core 1.3 times as tall
+# as wide: 1,770 sites by 460 rows, core 95.580 x 124.200 um. It is not
+# derived again from a later netlist, whose area moves the die; the
+# outline check holds the starting utilization within 52 +-2%.
 set aspect_ratio 1.3
 set site_width 0.054
 set row_height 0.270
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {2 * $row_height * round($aspect_ratio * $core_width / $row_height / 2)}]
+set core_sites 1770
+set core_rows 460
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 
 # The die keeps the core's 1.3 ratio: ten rows of margin east and west, and
 # north and south the whole number of rows that comes nearest to 1.3.

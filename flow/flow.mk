@@ -229,7 +229,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco.spef $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-eco: $(FLOW_DIR)/5_6_repair.odb
+eco: $(FLOW_DIR)/5_7_eco.odb
 
 # ============================================================================
 # Final database, GDS and views
@@ -257,7 +257,17 @@ $(FLOW_DIR)/5_6_keepout.odb: $(FLOW_DIR)/5_5_eco.odb $(FLOW_STAMPS)/drc_repair.s
 $(FLOW_DIR)/5_6_repair.odb: $(FLOW_DIR)/5_6_keepout.odb $(FLOW_STAMPS)/drc_repair_fresh.sha
 	$(call openroad_stage,flow/drc_repair_fresh.tcl,5_6_repair,$(ROUTE_THREADS))
 
-$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_6_repair.odb $(FLOW_STAMPS)/finish.sha
+# A last ECO round on the extraction of the repaired route, since the DRC
+# repair stages reroute thousands of nets (in run 20 one clock gate's
+# enable net ended 5.6 ps over the slew limit). With nothing to repair it
+# copies its input; otherwise its incremental route must end clean.
+$(FLOW_DIR)/5_6_repair.spef: $(FLOW_DIR)/5_6_repair.odb $(FLOW_STAMPS)/extract.sha
+	$(call openroad_stage,flow/extract.tcl,5_6_extract,$(ROUTE_THREADS),EXTRACT_STAGE=5_6_repair)
+
+$(FLOW_DIR)/5_7_eco.odb: $(FLOW_DIR)/5_6_repair.odb $(FLOW_DIR)/5_6_repair.spef $(FLOW_STAMPS)/eco.sha
+	$(call openroad_stage,flow/eco.tcl,5_7_eco,$(ROUTE_THREADS),ECO_INPUT=5_6_repair ECO_OUTPUT=5_7_eco ECO_LAST=1)
+
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_7_eco.odb $(FLOW_STAMPS)/finish.sha
 	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.

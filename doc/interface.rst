@@ -380,7 +380,10 @@ The fresh flag is 0 after an APB reset and set by any write to ROT_BASE,
 ROT_STEP, RX_TIMEOUT or TX_TIMEOUT. CORE_READY is 1 once the core has
 completed its first loop after its reset, as seen in the APB domain through
 two stages. The core's half of the loop holds while apb_rst_n is asserted,
-so a loop completes only when the APB domain is out of reset.
+so a loop completes only when the APB domain is out of reset. The APB half
+is cleared by either reset, so the core's first loop after a core reset
+completes only on a capture of a request that the core raised after the
+reset, and copies the cleared counters.
 
 9 Resets
 ========

@@ -465,10 +465,14 @@ reset and clock-gate enable of the domain, so reset assertion is timed like
 its release, and no register sees it at a different edge from another.
 
 Each reset also has a copy in the other domain. core_rst_n in the APB
-domain (two stages) clears CORE_READY and gives counter accesses PSLVERR.
-apb_rst_n in the core domain (three stages) holds the core's half of the
-transfer loop, so that the core's first loop after a core reset never
-closes on an APB half that its own reset has not yet cleared.
+domain (two stages) clears CORE_READY, gives counter accesses PSLVERR and
+clears the APB half of the transfer loop (the request synchronizer and the
+acknowledge). A request raised before the core reset is therefore never
+captured, and the core's first loop after its reset is answered by a
+capture of its own request. apb_rst_n in the core domain (three stages)
+holds the core's half of the transfer loop, so that the core's first loop
+after a core reset never closes on an APB half that its own reset has not
+yet cleared.
 
 All flip-flops except those in rst_sync use synchronous reset, because
 ASAP7's scan flop has no asynchronous reset. The clock-gate wrapper enables

@@ -132,13 +132,23 @@ module cdc_bridge (
   // APB side
   // --------------------------------------------------------------------------
 
+  // The APB half of the loop is cleared by either reset. The APB domain's
+  // copy of the core reset asserts on the first apb_clk edge after
+  // core_rst_n falls, so a request that the core raised before its reset
+  // and that is still in the synchronizer is dropped there and never
+  // captured; the core's first loop after its reset is answered by a
+  // capture of its own request.
+  logic loop_reset;
+
+  assign loop_reset = apb_reset | apb_core_reset;
+
   logic request_apb;
 
   cdc_sync #(
     .STAGES (2)
   ) u_request_sync (
     .clk      (apb_clk),
-    .reset    (apb_reset),
+    .reset    (loop_reset),
     .data_in  (request),
     .data_out (request_apb)
   );
@@ -147,11 +157,11 @@ module cdc_bridge (
   logic loop_close;
   logic loop_seen;
 
-  assign capture    = request_apb & ~acknowledge;
+  assign capture    = request_apb & ~acknowledge & ~loop_reset;
   assign loop_close = acknowledge & ~request_apb;
 
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
+    if (loop_reset) begin
       acknowledge <= 1'b0;
     end else if (capture) begin
       acknowledge <= 1'b1;

@@ -97,11 +97,13 @@ foreach port {core_clk apb_clk} {
 # Macro leaf buffers
 # ============================================================================
 
-# Each macro clock pin gets a BUFx24 of its own, fed from the output of the
-# register leaf buffer nearest the pin and placed halfway to it. Fed one level
-# higher, the macros were clocked 15 ps ahead of the earliest register and
-# set the skew. Only buffers are followed, so no macro clock passes a
-# clock gate.
+# Each macro clock pin gets a BUFx24 of its own, placed halfway to the
+# register leaf buffer nearest the pin and fed from that buffer's input net,
+# so that it stands beside the leaf buffer in the tree. Fed from the leaf
+# buffer's output, the BUFx24 stage (about 35 ps at SS) put the macro pins
+# at 306 to 320 ps, behind every register (at most 287 ps), and set a skew
+# of 90 ps against the 80 ps limit (run 20, final extraction). Only buffers
+# are followed, so no macro clock passes a clock gate.
 proc leaf_buffers {net_name} {
   set block [ord::get_db_block]
   set queue [list [$block findNet $net_name]]
@@ -154,7 +156,7 @@ foreach item $macro_pins {
   if {$nearest eq ""} {
     error "cts: no register leaf buffer on $net_name for [$macro getName]"
   }
-  set feed [[$nearest findITerm Y] getNet]
+  set feed [[$nearest findITerm A] getNet]
 
   # Halfway between the feeding buffer and the pin, so neither wire is long
   lassign [center [$nearest getBBox]] feed_x feed_y

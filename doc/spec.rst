@@ -562,15 +562,16 @@ encoder pauses before beat 15. That path has about 100 ps of logic after the
 8.1 Outline
 -----------
 
-The core is sized from the synthesized area (cells and macros) at 52%
-starting utilization, 1.3 times as tall as wide, in whole sites and row
-pairs. The die adds ten rows east and west and the whole number of rows
-north and south that keeps it 1.3 times as tall as wide. The synthesis of
-the frozen RTL (section 11) gives 4,253.4 um2 of cells and 1,919.5 um2 of
-macros, and so a core of 95.580 by 124.200 um (height over width 1.2994)
-at (2.700, 3.510) and a die of 100.980 by 131.220 um (1.2995), from
-`make outline-check` on the floorplan of that RTL. These two outlines are
-the figures offered for the limits. The block is smaller than the plan's
+The core was sized from the synthesized area (cells and macros) of the
+frozen RTL (section 11) at 52% starting utilization, 1.3 times as tall as
+wide, in whole sites and row pairs. That synthesis gave 4,253.4 um2 of
+cells and 1,919.5 um2 of macros, and so a core of 1,770 sites by 460 rows,
+95.580 by 124.200 um (height over width 1.2994), at (2.700, 3.510). The
+die adds ten rows east and west and the whole number of rows north and
+south that keeps it 1.3 times as tall as wide, 100.980 by 131.220 um
+(1.2995). These two outlines are the figures offered for the limits, and
+the floorplan keeps them for every later netlist, whose starting
+utilization must stay within 52 +-2%. The block is smaller than the plan's
 111 by 145 um estimate.
 
 8.2 Placement
@@ -620,8 +621,10 @@ The macros' clock pins are taken off the clock nets, so that the builder
 does not give them a tree of their own. The builder then makes an H-tree of
 SLVT buffers for each clock and for each gated clock, and balances the
 gated branches against the free ones with delay buffers. A strong buffer goes
-in at each clock port, and each macro clock pin gets a BUFx24 of its own fed
-from the register leaf buffer nearest to it. Last, every clock net over a
+in at each clock port, and each macro clock pin gets a BUFx24 of its own beside
+the register leaf buffer nearest to it, fed from that leaf buffer's input.
+Fed from its output, the BUFx24 stage put the macro pins behind every
+register and set 90 ps of skew at SS (run 20). Last, every clock net over a
 25 ps slew target at SS first gets a BUFx24 driver, and if that is not
 enough its driver is copied: the loads are cut into two or four groups by
 place, each with a BUFx16f fed from the driver's own input, so that no
@@ -680,7 +683,12 @@ therefore routed in a pass of their own before any other net
   routes without the keep-outs in a new openroad session, because a second
   pass in the session of the keep-outs still judged them (run 15). Each
   stage stops if a trunk moves, and the second stops on any router
-  violation.
+  violation. The first stops after 16 router iterations, since in run 20
+  it reached its last 6 violations at iteration 8 and kept them to 64.
+- A last ECO round (stage 5_7_eco) on the extraction of the repaired route
+  repairs any slew, capacitance, setup or hold miss that the rerouting of
+  the two stages left, and stops on any router violation of its
+  incremental route.
 
 A trunk net thus reaches each of its pins by a via stack and a short stub
 inside the pin's window. Windows cut back between the pins of one net
@@ -697,7 +705,10 @@ parasitics before detailed routing. The hold margin covers the drift from
 global-route to extracted parasitics (4.4 ps at FF in run 08) and up to
 6 ps that a block can lose in flat timing at the SoC level. The ECO after
 detailed routing times the same extraction as sign-off, so it repairs hold
-below 6 ps only, and setup below 0 ps.
+below 6 ps only, and setup below 0 ps. Transition and capacitance are
+repaired with 20% in hand, after global routing and in every ECO round,
+because the DRC repair stages reroute thousands of nets after the ECO
+rounds (in run 20 one enable net grew from 13.1 to 16.1 fF there).
 
 9.3 Power
 ---------

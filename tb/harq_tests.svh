@@ -2383,6 +2383,10 @@
       end
     end
 
+    // counter_after_core_reset, in steps of 250 ps over 90 ns, more than one loop
+    for (int step = 0; step < 360; step++) counter_after_core_reset(0.25 * step, step % PROCESSES);
+    recover_core("counter_after_core_reset");
+
     drain("reset sweep");
     check_counters("reset sweep");
     print_latencies();
@@ -2447,6 +2451,55 @@
     repeat (4) @(posedge apb_clk);
     wait_core_ready(what);
     expect_reset_configuration(pid, what);
+  endtask
+
+  // counter_after_core_reset: FB_UNEXPECTED is 1 in its APB copy when a core reset of minimum
+  // length starts the given time after an apb_clk edge on which the acknowledge rises. The first
+  // counter read that ends without pslverr after the release must return the cleared count.
+  task automatic counter_after_core_reset(real start, int q);
+    logic [31:0] data;
+    bit          error;
+    int          reads;
+    realtime     reference;
+    realtime     release_time;
+    string       what;
+    what = $sformatf("counter_after_core_reset, core reset %0.2f ns after the acknowledge", start);
+
+    // count of 1, then the reset at a fixed point of the loop
+    // The loop takes six apb_clk cycles, so the acknowledge that raised enc_ready rises again
+    // 48 apb_clk edges later.
+    core_reset(16.0 * core_period, 1'b1);
+    fork
+      begin
+        while (!enc_ready) @(negedge core_clk);
+        repeat (48) @(posedge apb_clk);
+        reference = $realtime;
+      end
+      begin
+        recover_core(what);
+        push_feedback(q, 0, 1'b0, 1'b0);
+        while (fbi_head != fbi_tail) @(negedge core_clk);
+        cycles(250);
+        if (count_value[COUNT_FB_UNEXPECTED] != 1) fail($sformatf("%s: the model did not count the fbi message", what));
+        apb_expect(REG_COUNTERS + 12'(4 * COUNT_FB_UNEXPECTED), 32'd1, $sformatf("%s, FB_UNEXPECTED before the reset", what));
+      end
+    join
+    if ($realtime != reference) fail($sformatf("%s: the count was not ready by the reference edge", what));
+    core_reset_after_apb(0, start, what);
+
+    // back-to-back reads from the release
+    reads        = 0;
+    release_time = $realtime;
+    do begin
+      apb_access(1'b0, REG_COUNTERS + 12'(4 * COUNT_FB_UNEXPECTED), 32'h0, data, error);
+      reads++;
+    end while (error && $realtime - release_time < 20000.0);
+    if (error) begin
+      fail($sformatf("%s: FB_UNEXPECTED reads still end with pslverr 20 us after the release", what));
+    end else if (data != count_value[COUNT_FB_UNEXPECTED]) begin
+      fail($sformatf("%s: FB_UNEXPECTED reads %0d in the first read without pslverr (read %0d), expected %0d", what, data,
+                     reads, count_value[COUNT_FB_UNEXPECTED]));
+    end
   endtask
 
   // ==========================================================================

@@ -205,6 +205,11 @@
   bit           codeword_tentative [16];
   bit           codeword_idle      [16][PROCESSES];
   int           codeword_settled   [16][PROCESSES];
+  int           codeword_fallback  [16];
+
+  // tentative process as it was before the codeword
+  int           prior_idle_since   [16];
+  int           prior_abort_cycle  [16];
 
   // encoder beats due on tx_* four cycles after they are taken
   bit           due_valid  [16];
@@ -419,10 +424,24 @@
     return NONE;
   endfunction
 
+  // Until beat 0 of a tentative codeword is on tx_*, the design may have given that codeword
+  // to its fallback process, so the fallback is not certainly idle.
+  function automatic bit maybe_assigned(int q);
+    for (int i = 0; i < 16; i++) begin
+      if (due_valid[i] && due_beat[i] == 0 && codeword_tentative[due_serial[i] % 16] &&
+          codeword_fallback[due_serial[i] % 16] == q) return 1;
+    end
+    return 0;
+  endfunction
+
   // a transmit process that the design has certainly seen idle
+  function automatic bit settled_idle(int q);
+    return tx_state[q] == TX_IDLE && tx_idle_since[q] <= cycle - IDLE_SETTLE && !maybe_assigned(q);
+  endfunction
+
   function automatic bit idle_settled();
     for (int q = 0; q < PROCESSES; q++) begin
-      if (tx_state[q] == TX_IDLE && tx_idle_since[q] <= cycle - IDLE_SETTLE) return 1;
+      if (settled_idle(q)) return 1;
     end
     return 0;
   endfunction
@@ -851,12 +870,17 @@
       fail("encoder beat 0 taken while every transmit process is busy");
       q = 0;
     end
-    for (int p = 0; p < PROCESSES; p++) begin
+    codeword_fallback[slot] = NONE;
+    for (int p = PROCESSES - 1; p >= 0; p--) begin
       codeword_idle[slot][p]    = (tx_state[p] == TX_IDLE);
       codeword_settled[slot][p] = (tx_state[p] == TX_IDLE) && (tx_idle_since[p] <= cycle - IDLE_SETTLE);
+      if (codeword_settled[slot][p]) codeword_fallback[slot] = p;
     end
+    if (codeword_fallback[slot] == q) codeword_fallback[slot] = NONE;
     codeword_pid[slot]       = q;
     codeword_tentative[slot] = 1;
+    prior_idle_since[slot]   = tx_idle_since[q];
+    prior_abort_cycle[slot]  = tx_abort_cycle[q];
     tx_state[q]        = TX_SENDING;
     tx_ndi_model[q]    = !tx_ndi_model[q];
     tx_rv_last[q]      = 0;
@@ -953,10 +977,27 @@
         end
       end
     end
+
+    // An abort before this beat held the tentative process, but the design held the seen one.
+    if (!(serial == codeword_serial && encoder_open) && tx_codeword[q] == serial && tx_state[seen] == TX_IDLE) begin
+      tx_state[seen]        = tx_state[q];
+      tx_rv_last[seen]      = 0;
+      tx_queued[seen]       = 0;
+      tx_parity_count[seen] = 0;
+      tx_expiry[seen]       = tx_expiry[q];
+      tx_idle_since[seen]   = tx_idle_since[q];
+      tx_abort_cycle[seen]  = tx_abort_cycle[q];
+      tx_codeword[seen]     = serial;
+    end
+
+    // tentative process back as before
     if (tx_codeword[q] == serial) begin
-      tx_state[q]      = TX_IDLE;
-      tx_ndi_model[q]  = !tx_ndi_model[q];
-      tx_codeword[q]   = NONE;
+      tx_state[q]       = TX_IDLE;
+      tx_ndi_model[q]   = !tx_ndi_model[q];
+      tx_expiry[q]      = NONE;
+      tx_idle_since[q]  = prior_idle_since[slot];
+      tx_abort_cycle[q] = prior_abort_cycle[slot];
+      tx_codeword[q]    = NONE;
     end
     tx_ndi_model[seen] = !tx_ndi_model[seen];
     if (serial == codeword_serial && encoder_open) begin
@@ -1467,7 +1508,7 @@
     for (int q = 0; q < PROCESSES; q++) begin
       if (tx_state[q] == TX_IDLE) begin
         idle = 1;
-        if (tx_idle_since[q] <= cycle - IDLE_SETTLE) settled = 1;
+        if (settled_idle(q)) settled = 1;
       end
     end
     if (enc_ready && !idle) begin

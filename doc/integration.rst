@@ -18,20 +18,23 @@ signal passes between the two. Both copies return the same ID
 ports, the register map and the behaviour at the ports are given in the
 interface document, and the internal design in the specification.
 
-The figures below come from run 12, the release run of harq_engine 1.1,
-unless a section names another run. Runs 13 and 16 rebuilt that layout
-from clean checkouts with the same figures, run 16 as release 1.2, whose
-changes lie in the timing report, the tests and the models and leave the
-layout and the views as they were. Sign-off passes in both modes
-(SIGNOFF PASS), but the block is not signed off, because the project's
-layer report of the clock trunks fails. Section 10 lists what is still
-open.
+The figures below come from run 22 unless a section names another run.
+Run 22 is one `make signoff` from an empty build/ in a clean checkout. It
+laid out the RTL with the port repairs and the change to the transfer
+loop, so the replay queue is now part of the layout. Its sign-off ended
+with SIGNOFF FAIL, 26 checks passed and two failed. The electrical check
+found 6 pins over the 60 ps transition limit at SS in both modes, the
+worst wire31280/A at 67.2 ps. The rebuilt check failed because views/
+still held the Liberty views of release 1.2 before `make copy-views`
+committed those of run 22. The project's layer report of the clock
+trunks also still fails, so the block is not signed off. Section 10 lists
+what is still open.
 
 2 Outline and pins
 ==================
 
 The following table gives the outline, which is fixed at RTL freeze and
-was confirmed on the final layout of run 12 (`make outline-check`).
+was confirmed on the final layout of run 22 (`make outline-check`).
 
 ====  ====================  ============  ================
 Item  Size                  Height/width  Origin
@@ -91,31 +94,33 @@ apb_clk   north edge, middle, M7        10 ns     10 ns
 
 The following table gives the insertion delay and skew of each clock tree
 at each corner, from the project's clock check on the final layout of
-run 12 (`make clock-check`, extracted parasitics and the long-life
+run 22 (`make clock-check`, extracted parasitics and the long-life
 derates). Insertion delay is the latest arrival at a clock sink after the
 clock pin, and skew is the latest arrival less the earliest. The sinks
-include the macros' clock pins, and the latest core_clk sink is rclk of
-soft-buffer macro 2. The shift mode gives the same figures.
+include the macros' clock pins. The latest core_clk sink is
+u_rx_ingress/g_map_word[7].word[5] at SS, 1 ps after wclk of soft-buffer
+macro 2, and wclk of soft-buffer macro 2 at TT and FF. The shift mode
+gives the same figures.
 
 ======================  ==================  =============  =================  ============
 Corner                  core_clk insertion  core_clk skew  apb_clk insertion  apb_clk skew
 ======================  ==================  =============  =================  ============
-SS, 0.63 V, 100 C       303 ps              72 ps          144 ps             17 ps
-TT, 0.70 V, 25 C        241 ps              60 ps          112 ps             12 ps
-FF, 0.77 V, 0 C         209 ps              55 ps          95 ps              10 ps
+SS, 0.63 V, 100 C       288 ps              56 ps          143 ps             16 ps
+TT, 0.70 V, 25 C        227 ps              45 ps          110 ps             11 ps
+FF, 0.77 V, 0 C         197 ps              40 ps          94 ps              9 ps
 Limit                   350 ps              80 ps          350 ps             80 ps
 ======================  ==================  =============  =================  ============
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The following table gives that mean and the largest
-distance of a port register from it, from the sign-off of run 12.
+distance of a port register from it, from the sign-off of run 22.
 
 ======  =============  =====================  ============  ====================
 Corner  core_clk mean  core_clk ports within  apb_clk mean  apb_clk ports within
 ======  =============  =====================  ============  ====================
-SS      228 ps         16.5 ps                125 ps        8.4 ps
-TT      179 ps         14.4 ps                96 ps         5.6 ps
-FF      154 ps         14.2 ps                82 ps         4.2 ps
+SS      230 ps         28.4 ps                124 ps        8.3 ps
+TT      181 ps         24.3 ps                96 ps         5.6 ps
+FF      156 ps         22.8 ps                82 ps         4.1 ps
 ======  =============  =====================  ============  ====================
 
 4 Resets
@@ -142,9 +147,9 @@ apb_rst_n   apb_clk   8 apb_clk cycles    at the second apb_clk edge after    at
 The testbench applies each reset at its minimum length, alone and
 together, in mid-traffic and at offsets across the transfer loop, with an
 access in the first cycle after it (test=core_reset, test=apb_reset and
-test=reset_sweep, all passing in run 10). The soft buffer and the parity
-store keep their contents through a core reset, and the cleared row-valid
-map makes their old rows unreadable. The following table gives what a
+test=reset_sweep, all passing in the sign-off bench of run 22). The soft
+buffer and the parity store keep their contents through a core reset, and
+the cleared row-valid map makes their old rows unreadable. The following table gives what a
 reset of one domain alone does.
 
 ==========  ====================================================  ====================================================
@@ -226,10 +231,10 @@ check. In the shift mode both clocks run at 10 ns and every port has
 every output with 5 fF, so a neighbour with a weaker driver or a larger
 load is timed again with the Liberty views of section 6.
 
-Every port path met its budget in the sign-off of run 10 at SS, TT and FF.
-The least setup margin was +22.3 ps at SS on dec_ready, which passes logic
+Every port path met its budget in the sign-off of run 22 at SS, TT and FF.
+The least setup margin was +21.6 ps at SS on dec_ready, which passes logic
 into the clock gates of the output FIFO before it reaches a register
-(`make timing-report`).
+(the slack check of sign-off).
 
 6 Hand-off views
 ================
@@ -329,14 +334,14 @@ signoff/harq_engine.toml. Each copy must therefore be placed unrotated,
 with a VDD bump 25 um east and 25 um north of its south-west corner. No
 other placement was analysed.
 
-The following table gives the static drop of run 12 against the limit of
+The following table gives the static drop of run 22 against the limit of
 3% of 0.70 V at TT.
 
 ====  =====  ===========  =================  ================================================
 Rail  Bumps  Feed points  Worst drop         Where
 ====  =====  ===========  =================  ================================================
-VDD   6      66           1.67% (11.7 mV)    wclk leaf buffer of soft-buffer macro 4, (67.0,
-                                             76.1) um
+VDD   6      66           1.88% (13.1 mV)    wclk leaf buffer of soft-buffer macro 3, (67.0,
+                                             50.2) um
 VSS   4      32           2.93% (20.5 mV)    parity macro, (23.4, 17.5) um
 ====  =====  ===========  =================  ================================================
 
@@ -349,11 +354,10 @@ x = 95.5 um.
 
 The following table gives the power of one copy on the sustained workload
 (test=workload) at TT in the functional mode, with core_clk at 1.0 ns and
-extracted parasitics, from the sign-off of run 16 (release 1.2, its
-report's power figures). Sign-off adds the specification's estimate of
-1.5 mW for each macro at full activity to what the macros' Liberty gives,
-so the macros take 49.3 mW of the 59.5 mW. Leakage is 1.1 mW of the
-total, and the two copies take 119.0 mW.
+extracted parasitics, from the sign-off of run 22. Sign-off adds the
+specification's estimate of 1.5 mW for each macro at full activity to what
+the macros' Liberty gives, so the macros take 49.3 mW of the 59.6 mW.
+Leakage is 1.1 mW of the total, and the two copies take 119.1 mW.
 
 ==============================================================  ========
 Part                                                            Power
@@ -362,8 +366,8 @@ Soft-buffer and parity macros, from the kit's Liberty           38.8 mW
 Soft-buffer and parity macros, 1.5 mW each added (estimate)     10.5 mW
 Clock network                                                   3.7 mW
 Registers                                                       2.5 mW
-Combinational cells                                             4.0 mW
-Total for one copy                                              59.5 mW
+Combinational cells                                             4.1 mW
+Total for one copy                                              59.6 mW
 ==============================================================  ========
 
 8 Obligations at the ports
@@ -405,8 +409,8 @@ Scan has 16 chains, 15 on core_clk flops and one on apb_clk flops.
 scan_mode holds both resets inactive, and scan_en drives every clock
 gate's test enable. SDFH scan flops have only an inverting output, so each
 chain inverts once for every flop, and build/flow/scan_chains.txt gives
-each chain's length and order. In run 10 chains 0 to 14 held 331 or 332
-flops and chain 15 held 273, 5,252 in all, and `make scan-sim` shifted
+each chain's length and order. In run 22 chains 0 to 14 held 332 or 333
+flops and chain 15 held 273, 5,261 in all, and `make scan-sim` shifted
 through every chain without a failure.
 
 10 Estimates and open items
@@ -425,15 +429,15 @@ Power of the macros     The same Liberty, which charges a fixed energy for every
                         for each macro at 1.0 GHz, whatever the access) and 0.13 mW of leakage, and the 1.5 mW
                         for each macro that sign-off adds. Each macro is therefore counted at about 7.0 mW,
                         against the specification's estimate of 1.5 mW at full activity, and the macros give
-                        49.3 mW of the 59.7 mW.
+                        49.3 mW of the 59.6 mW in run 22.
 Power of the cells      Activity from a simulation of the final netlist without cell delays, so glitch power
                         is left out.
 IR drop                 The power above, the bump grid of section 7 taken as ideal supplies, and a static
                         analysis only. Current density was not judged.
 Macro layout            The kit has no layout for the fakeregfile macros. DRC and LVS take them as their LEF
                         pins, and ASAP7 has no LVS deck, so the metal was traced to the cells' pins and no
-                        device was extracted. DRC ran on 36 of the die's 154 windows, and 32,907 markers in 17
-                        rules that stock blocks also break were not judged.
+                        device was extracted. In run 22 DRC ran on 36 of the die's 154 windows, and 32,744
+                        markers in 17 rules that stock blocks also break were not judged.
 Parasitics and aging    One ASAP7 RC rule set serves both corners. Aging is a flat 1.05 late derate on every
                         cell delay, not a model of each cell. The kit has no antenna rules, so none were
                         checked.
@@ -447,26 +451,17 @@ Protocol                The protocol model checks two processes with two faults 
                         lost entirely and the next one loses its beat 0 (specification, section 5.4).
 ======================  ======================================================================================
 
-The following table lists what release 1.2 leaves open. The trunk item
+The following table lists what run 22 leaves open. The trunk item
 stands in signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Runs 12, 13 and 16                                              Limit
+Item                            Run 22                                                          Limit
 ==============================  ==============================================================  ==============
-Clock trunks on M6 and M7       82 of 328 trunk nets keep wire off M6 and M7 beyond the         none off
-                                allowance, worst segment 12.09 um (the project's layer
-                                report; 107 in run 10, runs/12_trunk_route.rst; 25 in run
-                                14, which sign-off's routing check failed,
-                                runs/14_fixed_trunks.rst; keep-outs round the fixed trunks
-                                left router violations in run 15,
-                                runs/15_shift_and_keepouts.rst; 25 with SIGNOFF PASS in
-                                trial 17a of the two-session router stage,
-                                runs/17_trunk_cells.rst)
-Replay queue                    With the decoder's dec_ready low, a transmission that           one replay for
-                                completes while an earlier replay of its process still waits    each completed
-                                unstarted is merged into that replay, which is sent once        transmission
-                                with the newer tag (test=verdict; interface document,
-                                section 4.1). The decoder sees one replay fewer and no
-                                verdict is lost. Fixed in the RTL after release 1.2 (commit
-                                3169dce), not yet built.
+Clock trunks on M6 and M7       24 of 324 trunk nets keep wire off M6 and M7 beyond the         none off
+                                allowance, worst segment 2.79 um (the project's layer
+                                report; 82 of 328 in release 1.2, runs/12_trunk_route.rst
+                                and runs/17_trunk_cells.rst)
+Data transition at SS           6 pins over the limit in both modes, worst wire31280/A at       60 ps
+                                67.2 ps and u_tx_path/_1075_/A at 67.1 ps (sign-off's
+                                electrical check). TT and FF have no pin over.
 ==============================  ==============================================================  ==============

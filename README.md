@@ -11,92 +11,78 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final layout of run 12 (build/flow/6_final.def), drawn
+The picture is the final layout of run 22 (build/flow/6_final.def), drawn
 by flow/layout_image.py: the six soft-buffer macros in two columns, the
-parity macro in the south-west, and the M1 to M7 wiring. Runs 13 and 16
-rebuilt the same layout from clean checkouts.
+parity macro in the south-west, and the M1 to M7 wiring.
 
-**harq_engine 1.2 is commit 0c05cd5**, the latest release, which holds the
-flow, the tests and the models of run 16. Against release 1.1 it times
-shift mode in the timing report and the clock-tree check with scan_en
-cased, on a build-time copy of the kit's sequential Liberty whose clock
-gates pass the clock (specification, section 7.2), sweeps the core reset
-over every core_clk cycle of the transfer loop in test=reset_sweep, and
-models the decoder's verdict obligation as the interface document states
-it. Its layout is release 1.1's. Run 16, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty build/, gave
-SIGNOFF PASS at harq_engine with 28 checks passed, the rebuilt check among
-them, and `signoff run --release` on its build gave SIGNOFF PASS with 29.
-Its make began at 0014045, whose last router stage was a trial, and the
-checkout was fast-forwarded to 0c05cd5 before that stage, the only one
-whose inputs differ, ran (runs/16_release.rst). **The block is not signed
-off**, because the project's own checks all pass but the layer report,
-which finds 82 of 328 clock trunk nets with wire off M6 and M7 beyond the
-allowance against the long-life rule of trunks on M6 and M7 only. The
-item stands in signoff/pending with its figure and cause (section "Open
-items"). harq_engine 1.1 is commit c51e6a7 (runs 12 and 13) and 1.0 is
-commit ac22060 (run 10).
+**Main is laid out but not signed off.** Run 22, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone with an empty build/
+(runs/22_layout.rst), laid out the RTL of the five port repairs and the
+transfer-loop change once. Its sign-off run gave SIGNOFF FAIL with 26
+checks passed: 6 pins over the 60 ps data transition limit at SS in both
+modes (worst 67.2 ps, on nets of u_tx_path that the last ECO round had
+buffered), and the rebuilt check, against the views of release 1.2 that
+views/ held until run 22's were committed (d908c11). Setup is +21.6 ps at
+SS and hold +10.6 ps at FF, the outline is the one fixed at the RTL
+freeze, and the clock skew at SS is 56 ps. The layer report of the clock
+trunks still fails (signoff/pending, section "Open items"). The latest
+release is harq_engine 1.2, commit 0c05cd5 (run 16), with SIGNOFF PASS
+and the same layer-report item open; 1.1 is c51e6a7 (runs 12 and 13) and
+1.0 is ac22060 (run 10).
 
-Main has moved on from release 1.2 in four ways, none yet through a
-clean build to sign-off (runs/17_trunk_cells.rst, runs/18_port_repairs.rst):
+Against release 1.2, main changes the following, all in run 22's layout:
 
-- The last router work runs as two stages in separate openroad sessions
-  with the trunks held as FIXED wire, first with keep-outs round them and
-  then without (specification, section 9.1). On run 12's ECO database
-  (trial 17a) it leaves 25 of 328 trunk nets over the allowance
-  against 82, worst segment 2.13 um against 12.09 um, and moves no trunk.
-  `make signoff` in that trial's build gave SIGNOFF PASS with 29 checks
-  passed, and every own check but the layer report passed
-  (runs/17a_layer_report.rst).
+- The RTL: the replay queue (3169dce), five defects at the ports and one
+  of the transfer loop, each with a bench case that fails before its
+  repair (section "RTL freeze").
+- The floorplan keeps the outline of the RTL freeze instead of deriving
+  it from each netlist's area, which moved the die to 13,369 um2 in run
+  20 (runs/20_clean_build.rst).
+- Each macro clock buffer is fed from the input net of its register leaf
+  buffer, which took the core_clk skew at SS from 90 ps (run 20) to 56 ps.
+- The last router work runs as two stages with the trunks held as FIXED
+  wire, first with keep-outs round them (stopped after 16 router
+  iterations) and then without (specification, section 9.1), and a last
+  ECO round (5_7_eco) repairs what those stages leave. The ECO rounds
+  time the nets that they change on placement estimates under the
+  extraction (runs/19_eco_estimates.rst) and repair transitions with 20%
+  in hand.
 - flow/clock_place.tcl can place the trunk cells clear of the M6 strap
-  pairs and of each other after each tree stage (CLOCK_PLACE=1). It
-  leaves 6 of 328 trunk nets over at the trunk pass against 25 (trial
-  17b), but the clean build with it (run 17, meant as release 1.3)
-  stopped in the keep-out stage with DRT-1231, a scan-flop pin without an
-  access point, so the setting is off by default.
-- The testbench drives two and four completions of one process behind an
-  unstarted replay, rows combined into a replay under way and a replay
-  that is empty when queued but not when it starts, and the reference
-  model reads rows at each read. The RTL of release 1.2 sends one replay
-  where the interface document queues two (test=verdict), and commit
-  3169dce changed replay_feed for that test (section "RTL freeze").
-- Five defects at the ports are repaired in one RTL change, each with a
-  bench case that fails before it: APB writes answered with PSLVERR, the
-  order of the two resets at power-up, a cancelled retransmission's second
-  beat, queued replays kept at a receive-timer release, and a late ACK
-  after two aborts (section "RTL freeze"). The documents, the reference
-  model and the protocol model follow them.
+  pairs (CLOCK_PLACE=1, off by default, run 17).
+
+No ECO or metal-change scripts or patches were made for the layouts of
+releases 1.0 to 1.2. Their stages are those of the flow at each release
+commit, so nothing of that kind stays outside the build.
 
 ## Targets and results
 
 The following table gives each target against the measured figure of run
-16, the clean-checkout sign-off of release 1.2, whose figures equal those
-of runs 12 and 13 (runs/16_release.rst).
+22, the clean-checkout build of main (runs/22_layout.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +14.2 ps setup (+132.4 ps at TT) | run 16, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +9.7 ps at FF, +20.6 ps at TT | run 16, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 53.8 ps at SS | run 16, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 16, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 16, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 16, `make signoff` (bench, test=workload) |
-| Coverage | 90% of lines and branches | 99.68% of lines, 99.57% of branches (main at 6499dc4: 99.69%, 99.59%) | run 10 and run 11 (12 bench runs); main's in its CI run; also in CI |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control; the 2 survivors proved invisible at the ports (`make equiv`); main at 6499dc4 the same, with the same survivors 8 and 24 (both proved again on its RTL, see "Open items") | run 11; main's in its CI run |
-| Clock insertion delay, every corner and mode | 350 ps or less | 303 ps at SS, 241 at TT, 209 at FF | run 16, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 72 ps at SS, 60 at TT, 55 at FF | run 16, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 25 at TT, 24 at FF | run 16, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | 82 of 328 trunk nets with wire off M6/M7 beyond the allowance, worst segment 12.1 um (over; 107 in run 10; 25, worst 2.13 um, with main's two-session router stage on run 12's ECO database and SIGNOFF PASS) | run 16, `make layer-report`; trial 17a for 25 |
-| Static IR drop per rail | 3% or less | VDD 1.67%, VSS 2.93% | run 16, `make signoff` |
-| Power, test=workload at TT | none set | 59.5 mW, 49.3 mW of it in the macros (38.8 from their Liberty, 10.5 estimated) | run 16, `make signoff` |
-| SLVT share of instances | 32% or less | 11.90% of 54,412 logic cells | run 16, `make slvt-share` |
-| Starting utilization | 52% | 52.00% | run 16, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995) | run 16, `make outline-check` |
-| Cells (planned 49,000) | 98,000 at most | 33,595 after synthesis, 54,412 placed without fill (cell area 6,524.3 um2) | run 16, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 16, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,252 flops, 273 to 332 each, all pass | run 16, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 16, `make four-state four-state-netlist` |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +21.6 ps setup, on dec_ready to a clock-gate enable of the output FIFO | run 22, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +10.6 ps at FF | run 22, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | **6 pins over at SS, worst 67.2 ps** (missed); 0 over at TT (worst 45.2 ps) and FF | run 22, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 22, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 22, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
+| Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 22, `make signoff`; also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`), not proved again on main's | run 22, `make signoff`; also in CI |
+| Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 22, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 22, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 22, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | **24 of 324 trunk nets with wire off M6/M7 beyond the allowance** (missed), worst segment 2.79 um, stubs 1.31 um per pin against 1.00 | run 22, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.88%, VSS 2.93% | run 22, `make signoff` |
+| Power, test=workload at TT | none set | 59.57 mW | run 22, `make signoff` |
+| SLVT share of instances | 32% or less | 12.05% of 54,088 logic cells | run 22, `make slvt-share` |
+| Starting utilization | 52% | 52.54% in the outline of the RTL freeze | run 22, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995), 13,250.6 um2 | run 22, `make outline-check`, sign-off goals |
+| Cells (planned 49,000) | 98,000 at most | 34,016 after synthesis, cell area 6,544.8 um2 | run 22, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 22, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 22, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 22, `make four-state four-state-netlist` |
 
 The timing report of the release run, at the aging derate in both modes,
 is runs/16_timing_report.rst, and its per-net layer report of the clock
@@ -112,46 +98,36 @@ with the height 1.3 times the width (specification, section 8.1).
 
 ## Open items
 
+- **Data transition at SS** (sign-off's electrical check): 6 pins over the
+  60 ps limit at SS in both modes in run 22, worst wire31280/A at 67.2 ps
+  and u_tx_path/_1075_/A at 67.1 ps, on the nets of
+  u_tx_path/input_data[5] and its neighbours. The two DRC repair stages
+  reroute about 4,100 nets after the ECO rounds and left 9 pins up to
+  71.0 ps. The last ECO round buffered them, timing its new nets on
+  placement estimates, and the routes came out longer than estimated.
+  Why that part of u_tx_path routes long was not looked into, and no
+  second last round was run. The block is not signed off while this
+  stands.
 - **Clock trunk layers** (the project's layer report, signoff/pending):
-  82 of 328 trunk nets keep wire off M6 and M7 beyond the allowance in
-  release 1.2, worst segment 12.09 um. The flow routes the trunks alone,
-  with M2 to M5 blocked outside a window round each trunk pin, and holds
-  them while the other nets route, which leaves 25 nets over. The router
-  does not judge corner and end-of-line spacing against held wire, so
-  release 1.2's last pass routes with no net held and moves some trunks
-  below M6 again. Trunks held as FIXED wire in that pass left three
-  corner-spacing misses that sign-off found (run 14), and keep-outs round
-  them stalled the router within one session (run 15). Main's two-session
-  stage leaves 25 over, worst segment 2.13 um, with SIGNOFF PASS and every
-  other own check passing on run 12's ECO database (trial 17a, in a copy
-  of run 16's build with release 1.2's RTL, not a clean checkout), the
-  best signed-off figure so far. Of the 25 nets over after the trunk pass,
-  18 have two cells whose trunk pins stand within 0.9 um, so that their
-  windows meet, and 11 a pin under an M6 strap pair. Moving the trunk
-  cells out of both cases (CLOCK_PLACE=1) leaves 6, in three classes: two
-  nets bridged by the windows of another trunk net's cells, three with a
-  pin under an M5 strap pair or an M7 strap, and one cell that found no
-  place clear of an M6 strap pair. With that placement the keep-out stage
-  stopped with DRT-1231 on a pin away from every trunk. It stops the same
-  way without keep-outs and without FIXED trunks, so rerouting the nets
-  beside the trunks on that placement triggers it, and its cause in the
-  placement was not found (runs/17_trunk_cells.rst). The target is still missed after
-  this fifth method, and the block is not signed off.
-- **Main not yet built to sign-off.** The RTL changes of 3169dce,
-  b164872 and 302dbe3, the two-session router stage and the new bench
-  cases have not been through a clean `make signoff`. Trial run 18 laid
-  out main's RTL from a clean clone of a trial commit with the same RTL
-  (runs/18_port_repairs.rst) and reached 5_6_keepout without sign-off.
-  Its setup at SS was +26.7 ps after detailed routing and -10.5 ps after
-  the second ECO round, whose transition repair put two BUFx2 on the path
-  from a receive timer to a soft-buffer read enable.
-  views/ still holds release 1.2's abstract, which sign-off's rebuilt
-  check will compare against main's next build, so the release run needs
-  `make copy-views` and a commit before `signoff run --release`.
+  24 of 324 trunk nets keep wire off M6 and M7 beyond the allowance in
+  run 22, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
+  12.09 um). The flow routes the trunks alone, with M2 to M5 blocked
+  outside a window round each trunk pin, and holds
+  them while the other nets route, then holds them as FIXED wire in two
+  last router stages, with keep-outs round them and then without. The
+  nets left over are those that the trunk pass leaves: pins of two cells
+  within 0.9 um, so that their windows meet, and pins under an M6 strap
+  pair. Moving the trunk cells out of both cases (CLOCK_PLACE=1) leaves 6
+  of 328 at the trunk pass, but with that placement the keep-out stage
+  stopped with DRT-1231 on a pin away from every trunk, and its cause in
+  the placement was not found (runs/17_trunk_cells.rst). The target is
+  still missed after this fifth method, and the block is not signed off.
 - **Equivalence proofs on main's RTL.** `make equiv` proves both
   survivors on 6499dc4's RTL (mutant 24 in 159 s, mutant 8 in 4,163 s)
   once mutant 8's miter connects the new process_released input and
   includes replay_feed's head tags in its common start state (1103c64).
+  Main's RTL adds the transfer-loop change of 4018c64 in cdc_bridge, and
+  the proofs were not run again on it.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).
@@ -182,6 +158,16 @@ with the height 1.3 times the width (specification, section 8.1).
   the repository runs the reference model's --check (76 cases, all pass,
   by hand); and the pipeline Murphi model takes 334 s at two threads,
   over model.mk's 300 s limit, and passes at its four.
+- Weaknesses of the transfer-loop repair and of run 22: counter_after_core_reset
+  sweeps the core reset from one apb_clk edge on which the acknowledge
+  rises, over 90 ns (one and a half loops) at one phase of the two clocks,
+  and fails in 6 of its 360 starts on the RTL before the repair; the bench
+  model's check that enc_ready is high while a process is idle waits, for
+  up to four cycles, until a tentative assignment is seen on tx_* (in 21
+  runs this changed a check's outcome only at mixed seed 2, cycles 1845
+  and 1846); the four-state check of the final netlist sees scan_out
+  unknown in 57 of 400 samples, which it reports as information, where
+  run 20 saw none.
 
 ## RTL freeze
 
@@ -193,7 +179,8 @@ transmission completed behind an unstarted replay of its process into that
 replay, and the replay queue of specification section 4.5 replaced its
 single pending bit. Five defects at the ports were then repaired in one
 change, each with the case of the testbench that fails on the RTL before
-it (6c439d6) and passes after:
+it (6c439d6) and passes after, and a sixth defect of the transfer loop
+joined them before the layout:
 
 | Defect | Repair | Case |
 |---|---|---|
@@ -202,13 +189,14 @@ it (6c439d6) and passes after:
 | A cancelled retransmission sent its second beat with a later codeword | tx_path: any cancel drops the pending second beat | test=transmit, retx_cut_by_abort |
 | A receive-timer release kept the process's queued replay | proc_ctrl passes every release to replay_feed, which empties the queue | test=verdict, release_removes_queued |
 | A late ACK for an aborted codeword released the codeword two NDI toggles later | tx_table: an aborted process is HELD for TX_TIMEOUT cycles | test=transmit, late_ack_after_abort and abort_with_none_idle |
+| After a core reset, the first counter read without PSLVERR could return the count from before the reset | cdc_bridge: either reset clears the APB half of the transfer loop, so a request from before the core reset is never captured (4018c64) | test=reset_sweep, counter_after_core_reset (fails on fe30a28 in 6 of 360 starts) |
 
-The RTL of main (commits b164872 and 302dbe3 over 3169dce) has passed the
-bench, coverage and mutants (99.69% of lines, 99.59% of branches,
-28 of 30 and 20 of 20 mutants, `signoff run --only
-lock,design,bench,coverage,mutants` on a clean clone of 6499dc4) and both
-Murphi models (specification, section 5.4). Its layout is trial run 18
-(runs/18_port_repairs.rst), which has not reached sign-off.
+The RTL of main (4018c64 and b164872, 302dbe3 over 3169dce) has passed
+the bench, coverage and mutants in run 22's sign-off (99.69% of lines,
+99.59% of branches, 28 of 30 and 20 of 20 mutants) and in `signoff run
+--only lock,design,bench,coverage,mutants` on a clean clone of 5ca9822.
+Both Murphi models (specification, section 5.4) were run on 6499dc4's RTL
+and not again. Its layout is run 22 (runs/22_layout.rst).
 
 ## Using it
 
@@ -237,10 +225,10 @@ flow/clock_place.tcl after each tree stage, which is off by default (run
 stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
 A clean checkout rebuilt run 07's placement and clock tree byte for byte
 (run 09), and runs 13 and 16 rebuilt release 1.1's layout with every stage
-log and view equal to run 12's. Run 16 took 3 h 16 min from an empty
-build/ to the end of the own checks on this machine, with trial router
-runs and CI sharing it, and its stages 10,394 s, most of it in detailed
-routing and the ECO rounds.
+log and view equal to run 12's. Run 22 took 4 h 54 min from an empty
+build/ to the end of the own checks on this machine, with bench trials
+and CI rehearsals sharing it, and its flow stages 15,883 s, most of it in
+detailed routing, the ECO rounds and the DRC repair stages.
 
 ## Sign-off and own checks
 

@@ -155,5 +155,11 @@ the skew.
   in signoff/pending.
 - The make ran at several commits as described at the top; a single make
   at one commit from an empty build/ was not run for this layout.
-- `signoff run --release` and CI ran on d908c11 after the make (section
-  6 of this record is not written; their results are in the run table).
+- `signoff run signoff/harq_engine.toml --release` on run 22's build at
+  d908c11, in its own --out, gave "SIGNOFF FAIL harq_engine (not signed
+  off): 28 passed; failed: electrical", with the rebuilt and record checks
+  passing on the committed views and runs/signoff.csv.
+- `make timing-report` on run 22's build gave setup +21.6 ps at SS and
+  hold +10.6 ps at FF in func, +597.9 ps and +10.6 ps in shift
+  (runs/22_timing_report.rst); the layer report's excerpt is
+  runs/22_layer_report.rst.

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 19_eco_estimates,2026-12-28,a985e18,second ECO round repair only on run 18 5_3_eco in a scratch session with placement estimates under the extraction (not routed),18.0,0.0,11.9,,,,-10.6 ps seen after the slew repair (run 18 routed: -10.5); setup repair ended at +18.0; the change is in flow/eco.tcl and flow/eco_test_controls.tcl
 20_clean_build,2026-12-28,a985e18,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone,22.8,0.0,10.5,0,0,6596,SIGNOFF FAIL 25 passed: rebuilt (views not copied); electrical 1 pin 65.6 ps at SS; goals die 13369 um2 (outline derived from area); own checks: clock SS skew 90 ps FAIL; layer report 24 of 331 FAIL; keep-out pass 6590 s
 22_layout,2026-12-28,4018c64 to d908c11,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone (fast-forwarded before the tree stage to 8b3aa6b; later commits touch no flow input),21.6,0.0,10.6,0,0,6545,SIGNOFF FAIL 26 passed: electrical 6 pins over 60 ps at SS (worst 67.2 ps) after the last ECO round; rebuilt (views copied afterwards in d908c11); goals pass (die 13250.6 um2); own checks pass but the layer report (24 of 324); core_clk SS 288/56/29 ps; IR VDD 1.88% VSS 2.93%; 59.57 mW
+22_release,2026-12-28,d908c11,signoff run --release on run 22 build with its views committed,21.6,0.0,10.6,0,0,6545,SIGNOFF FAIL 28 passed incl. rebuilt and record; failed: electrical (6 pins over 60 ps at SS)

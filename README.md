@@ -84,13 +84,15 @@ The following table gives each target against the measured figure of run
 | Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 22, `make scan-sim` |
 | Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 22, `make four-state four-state-netlist` |
 
-The timing report of the release run, at the aging derate in both modes,
-is runs/16_timing_report.rst, and its per-net layer report of the clock
-nets is runs/16_layer_report.rst; both are generated from run 16's reports
-(run 12's stand in runs/12_timing_report.rst and runs/12_layer_report.rst,
-where shift mode was not yet timed with scan_en cased). The shift sessions
-give check_setup clean and sign-off's shift figures, +595.9 ps of setup
-at SS and +9.7 ps of hold at FF.
+The timing report of run 22, at the aging derate in both modes, is
+runs/22_timing_report.rst, and its per-net layer report of the clock nets
+is runs/22_layer_report.rst; both are generated from run 22's reports
+(release 1.2's stand in runs/16_timing_report.rst and
+runs/16_layer_report.rst). The shift sessions give +597.9 ps of setup at
+SS and +10.6 ps of hold at FF. `signoff run --release` on run 22's build
+at d908c11, with its views committed, gave SIGNOFF FAIL with 28 checks
+passed, the rebuilt and record checks among them, and only the
+electrical check failed.
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization

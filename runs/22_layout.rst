@@ -90,9 +90,16 @@ buffers went on the nets of u_tx_path/input_data[5] and its neighbours,
 and after routing the same pins read 67.1 to 67.2 ps at SS (45.2 ps at
 TT, 0 pins over at TT and FF). The resizer times the nets that it changes
 on placement estimates, and these nets were routed longer than estimated,
-as in the DRC repair stages. The cause of the longer routes in that part
-of u_tx_path was not looked into in this run, and no further ECO round was
-run. The miss stays open.
+as in the DRC repair stages. A scratch session on the final database read the
+net of the worst pins, u_tx_path/_0185_: its driver
+u_tx_path/input_data[5] (a flip-flop's QN) stands at (96.8, 5.9) um in the
+south-east corner, beside the enc_* pins of the east edge, and drives an
+INVx1 at (97.4, 5.4) um and the BUFx2 wire31280 at (82.6, 5.4) um, 14 um
+to the west. The buffer that the resizer put on the long wire thus ended
+far from the driver, so the flip-flop still drives most of the wire. Why
+it was placed or legalized there, and whether upsizing the flip-flop or
+padding the corner would hold it, was not examined, and no further ECO
+round was run. The miss stays open.
 
 3 Figures
 =========

@@ -69,7 +69,7 @@ The following table gives each target against the measured figure of run
 | Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
 | Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
 | Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 22, `make signoff`; also in CI |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`), not proved again on main's | run 22, `make signoff`; also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`); on main's RTL only mutant 24 was proved again | run 22, `make signoff`; also in CI |
 | Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 22, `make clock-check` |
 | Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 22, `make clock-check` |
 | Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 22, `make clock-check` |
@@ -128,8 +128,10 @@ with the height 1.3 times the width (specification, section 8.1).
   survivors on 6499dc4's RTL (mutant 24 in 159 s, mutant 8 in 4,163 s)
   once mutant 8's miter connects the new process_released input and
   includes replay_feed's head tags in its common start state (1103c64).
-  Main's RTL adds the transfer-loop change of 4018c64 in cdc_bridge, and
-  the proofs were not run again on it.
+  Main's RTL adds the transfer-loop change of 4018c64 in cdc_bridge.
+  `make equiv-retx_state` proves mutant 24 again on it (a clean clone of
+  d908c11, PASS by k-induction); mutant 8's proof, about 70 minutes, was
+  not run again.
 - The replay tag is 2 bits, so the decoder must answer each replay before
   the fourth later transmission of its process completes, counting empty and
   removed replays (interface document, section 4.3; test=tag_wrap).

@@ -80,6 +80,62 @@ proc net_prints {} {
   return $prints
 }
 
+set before [net_prints]
+set masters [instance_masters]
+
+# The scan flops are dont_use for the resizer (flow/optimization.tcl):
+# the scan swap gives each one the drive that synthesis chose, and
+# repair_design never sizes one up but buffers its output wire. In run 22
+# the buffer that the last round put on such a net stood 14 um from its
+# SDFHx1, whose QN still saw 67.2 ps at SS after the round's route, over
+# the 60 ps limit, and a second SDFHx1 net ended at 60.8 ps. The last
+# round therefore sizes up, one drive step at a time, each scan flop
+# whose output net has a pin over the repair target of 20% below the
+# limit, before repair_design. It sizes on the extraction alone, ahead of
+# the estimates below: a replace_cell after them stopped repair_design
+# with EST-0104 (inconsistent parasitics state).
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc size_up_scan_drivers {target} {
+  set sized 0
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ SDFHx*"] {
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set first [get_property $inst ref_name]
+    set before_slew [net_worst_slew $net]
+    set slew $before_slew
+    while {$slew > $target} {
+      if {![regexp {^SDFHx([1-4])_ASAP7_75t_(L|R|SL)$} [get_property $inst ref_name] -> drive vt]} {
+        error "eco: unexpected scan flop master [get_property $inst ref_name] of [get_full_name $inst]"
+      }
+      if {$drive == 4} {
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells SDFHx[expr {$drive + 1}]_ASAP7_75t_$vt] 0]
+      set slew [net_worst_slew $net]
+    }
+    if {[get_property $inst ref_name] ne $first} {
+      incr sized
+      puts [format "eco: %s %s -> %s, output net %.1f -> %.1f ps" [get_full_name $inst] $first \
+        [get_property $inst ref_name] $before_slew $slew]
+    }
+  }
+  return $sized
+}
+
+if {$eco_last} {
+  set slew_target [expr {0.8 * $::longlife_max_transition_ps}]
+  puts "eco: [size_up_scan_drivers $slew_target] scan flops sized up for the $slew_target ps target"
+}
+
 # The resizer estimates only the nets that it makes or changes, and only
 # once a source of estimates is set. Without one it timed its new nets on
 # wire-load models (EST-0027): in run 18 a slew repair of the second round
@@ -93,8 +149,6 @@ estimate_parasitics -placement
 read_spef -corner slow $flow_dir/$eco_input.spef
 read_spef -corner fast $flow_dir/$eco_input.spef
 
-set before [net_prints]
-set masters [instance_masters]
 global_route -start_incremental
 # The margin is 20%, as after global routing: in run 20 the two DRC
 # repair stages rerouted 4,203 nets, and one clock gate's enable net grew

@@ -26,7 +26,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 17b_trunk_cells,2026-12-27,ae94f54,4_1_cts to 5_2_trunks on a copy of run 16's build,15.6,0.0,13.7,,,,trunk cells moved 276/53/0 after the three tree stages; 1 cell left under an M6 strap pair; 6 of 328 trunk nets over at the trunk pass against 25; setup and hold after the post-tree repair on placement parasitics
 17_clean_build,2026-12-27,ae94f54,make signoff from an empty build/ (stopped in 5_6_keepout),9.2,0.0,9.7,,,,stages to 5_5_eco as trial 17b; 5_6_keepout stopped with DRT-1231 on add_beat[355] SI (0.57 um from the nearest trunk shape) after 124 min; no sign-off
 17c_pin_access,2026-12-27,c8157fd,5_6_keepout again in run 17's clone with pin_access before the keep-outs (stopped),,,,,,,same DRT-1231 on the same pin at the second optimization iteration; trunk-cell placement then made a setting off by default (f4a9662)
-17a_signoff,2026-12-27,ae94f54,make signoff in trial 17a's build (423dfea with the two-session stage),12.8,0.0,9.9,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt (views copied) and record; own checks pass but the layer report: 25 of 328 over, worst segment 2.13 um; clock SS 304/71/32 ps; IR VSS 2.925%; 59.49 mW
+17a_signoff,2026-12-27,ae94f54,make signoff in trial 17a's build (423dfea with the two-session stage),12.8,0.0,9.9,0,0,6524,SIGNOFF PASS 29 passed incl. rebuilt (views copied) and record; own checks pass but the layer report (25 of 328 over; worst segment 2.13 um); clock SS 304/71/32 ps; IR VSS 2.925%; 59.49 mW
 17d_no_keepouts,2026-12-27,f4a9662,diagnostic copy of 5_6_keepout without keep-outs on run 17's 5_5_eco (stopped),,,,,,,the same DRT-1231 on the same pin after 7964 then 413 violations: the keep-outs are not the cause
 17e_no_fixed,2026-12-27,f4a9662,diagnostic copy of 5_6_keepout without keep-outs and with the trunks as plain routed wire on run 17's 5_5_eco (stopped),,,,,,,the same DRT-1231 on the same pin at the same iteration: neither keep-outs nor FIXED trunks cause it
 18_trial,2026-12-28,609b18a,make final views from an empty build/ in a clean clone of a trial commit with main's RTL (stopped in 5_6_keepout at the session end),-10.5,-20.4,11.9,,0,,make restarted at 4_3_shift after EST-0104 (550511b); setup +26.7 after 5_2_route and +26.2 after 5_3_eco; the second ECO round's transition repair (two BUFx2) cost 41.5 ps on timer-to-read-enable paths of macros 3 and 0; trunk pass 24 of 331 over; no sign-off
@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 20_clean_build,2026-12-28,a985e18,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone,22.8,0.0,10.5,0,0,6596,SIGNOFF FAIL 25 passed: rebuilt (views not copied); electrical 1 pin 65.6 ps at SS; goals die 13369 um2 (outline derived from area); own checks: clock SS skew 90 ps FAIL; layer report 24 of 331 FAIL; keep-out pass 6590 s
 22_layout,2026-12-28,4018c64 to d908c11,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone (fast-forwarded before the tree stage to 8b3aa6b; later commits touch no flow input),21.6,0.0,10.6,0,0,6545,SIGNOFF FAIL 26 passed: electrical 6 pins over 60 ps at SS (worst 67.2 ps) after the last ECO round; rebuilt (views copied afterwards in d908c11); goals pass (die 13250.6 um2); own checks pass but the layer report (24 of 324); core_clk SS 288/56/29 ps; IR VDD 1.88% VSS 2.93%; 59.57 mW
 22_release,2026-12-28,d908c11,signoff run --release on run 22 build with its views committed,21.6,0.0,10.6,0,0,6545,SIGNOFF FAIL 28 passed incl. rebuilt and record; failed: electrical (6 pins over 60 ps at SS)
+23_trial,2026-12-29,5d8eb4e,"5_7_eco, finish and views rerun by hand on run 22 5_6_repair in a copy of its build; signoff run --only the layout checks",21.9,0.0,11.1,0,0,6545,"9 SDFHx1 sized up and 10 buffers; electrical 13 of 13 pass (run 22: 6 pins, 67.2 ps); routing fails 1 Corner Spacing on M4 between clknet_0_u_tx_path/stage_clk and a rerouted net; goals fail only for the bench figures not in the run"

@@ -46,7 +46,9 @@ Against release 1.2, main changes the following, all in run 22's layout:
   ECO round (5_7_eco) repairs what those stages leave. The ECO rounds
   time the nets that they change on placement estimates under the
   extraction (runs/19_eco_estimates.rst) and repair transitions with 20%
-  in hand.
+  in hand. The last round also sizes up each scan flip-flop whose output
+  net is over that target, since the resizer may not size scan flops
+  (5d8eb4e, runs/23_layout.rst).
 - flow/clock_place.tcl can place the trunk cells clear of the M6 strap
   pairs (CLOCK_PLACE=1, off by default, run 17).
 

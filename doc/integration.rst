@@ -21,14 +21,18 @@ interface document, and the internal design in the specification.
 The figures below come from run 22 unless a section names another run.
 Run 22 is one `make signoff` from an empty build/ in a clean checkout. It
 laid out the RTL with the port repairs and the change to the transfer
-loop, so the replay queue is now part of the layout. Its sign-off ended
-with SIGNOFF FAIL, 26 checks passed and two failed. The electrical check
-found 6 pins over the 60 ps transition limit at SS in both modes, the
-worst wire31280/A at 67.2 ps. The rebuilt check failed because views/
-still held the Liberty views of release 1.2 before `make copy-views`
-committed those of run 22. The project's layer report of the clock
-trunks also still fails, so the block is not signed off. Section 10 lists
-what is still open.
+loop, so the replay queue is now part of the layout. Run 23 laid out the
+same RTL again from an empty build/, with the last ECO round sizing up
+nine scan flip-flops whose outputs were slow, and its Liberty views are
+the ones in views/. Its clock arrivals are within 0.01 ps of run 22's,
+setup at SS is +21.7 ps against +21.6 ps, hold at FF +11.1 ps against
++10.6 ps, and the largest distance of a core_clk port register from the
+mean arrival at SS is 28.9 ps against 28.4 ps. Its sign-off ended with
+SIGNOFF FAIL. The electrical check passed (worst pin 57.0 ps at SS), and
+the routing check found one corner-spacing fault on M4 between a clock
+trunk and a signal net. The project's layer report of the clock trunks
+also still fails, so the block is not signed off. Section 10 lists what
+is still open.
 
 2 Outline and pins
 ==================
@@ -451,17 +455,18 @@ Protocol                The protocol model checks two processes with two faults 
                         lost entirely and the next one loses its beat 0 (specification, section 5.4).
 ======================  ======================================================================================
 
-The following table lists what run 22 leaves open. The trunk item
+The following table lists what run 23 leaves open. The trunk item
 stands in signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Run 22                                                          Limit
+Item                            Run 23                                                          Limit
 ==============================  ==============================================================  ==============
 Clock trunks on M6 and M7       24 of 324 trunk nets keep wire off M6 and M7 beyond the         none off
                                 allowance, worst segment 2.79 um (the project's layer
                                 report; 82 of 328 in release 1.2, runs/12_trunk_route.rst
                                 and runs/17_trunk_cells.rst)
-Data transition at SS           6 pins over the limit in both modes, worst wire31280/A at       60 ps
-                                67.2 ps and u_tx_path/_1075_/A at 67.1 ps (sign-off's
-                                electrical check). TT and FF have no pin over.
+Routing                         One corner-spacing fault on M4 at (88.351, 11.364) um           no fault
+                                between the trunk net clknet_0_u_tx_path/stage_clk and
+                                net22970, rerouted by the last ECO round (sign-off's
+                                routing check, runs/23_layout.rst)
 ==============================  ==============================================================  ==============

@@ -11,26 +11,28 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final layout of run 22 (build/flow/6_final.def), drawn
+The picture is the final layout of run 23 (build/flow/6_final.def), drawn
 by flow/layout_image.py: the six soft-buffer macros in two columns, the
 parity macro in the south-west, and the M1 to M7 wiring.
 
-**Main is laid out but not signed off.** Run 22, `make signoff
+**Main is laid out but not signed off.** Run 23, `make signoff
 SIGNOFF_ARGS=--record` from a clean clone with an empty build/
-(runs/22_layout.rst), laid out the RTL of the five port repairs and the
-transfer-loop change once. Its sign-off run gave SIGNOFF FAIL with 26
-checks passed: 6 pins over the 60 ps data transition limit at SS in both
-modes (worst 67.2 ps, on nets of u_tx_path that the last ECO round had
-buffered), and the rebuilt check, against the views of release 1.2 that
-views/ held until run 22's were committed (d908c11). Setup is +21.6 ps at
-SS and hold +10.6 ps at FF, the outline is the one fixed at the RTL
-freeze, and the clock skew at SS is 56 ps. The layer report of the clock
-trunks still fails (signoff/pending, section "Open items"). The latest
-release is harq_engine 1.2, commit 0c05cd5 (run 16), with SIGNOFF PASS
-and the same layer-report item open; 1.1 is c51e6a7 (runs 12 and 13) and
-1.0 is ac22060 (run 10).
+(runs/23_layout.rst), laid out the RTL of the five port repairs and the
+transfer-loop change with the last ECO round of 5d8eb4e. Its sign-off run
+gave SIGNOFF FAIL with 26 checks passed. The routing check found one
+corner-spacing fault on M4 between the clock trunk net
+clknet_0_u_tx_path/stage_clk and a net that the last ECO round rerouted,
+and the rebuilt check compared run 22's views, which views/ held until
+run 23's were committed (973c9f9). The data transition misses of run 22
+are gone (0 pins over, worst 57.0 ps at SS). Setup is +21.7 ps at SS and
+hold +11.1 ps at FF, the outline is the one fixed at the RTL freeze, and
+the clock skew at SS is 56 ps. The layer report of the clock trunks
+still fails (signoff/pending, section "Open items"). The latest release
+is harq_engine 1.2, commit 0c05cd5 (run 16), with SIGNOFF PASS and the
+same layer-report item open; 1.1 is c51e6a7 (runs 12 and 13) and 1.0 is
+ac22060 (run 10).
 
-Against release 1.2, main changes the following, all in run 22's layout:
+Against release 1.2, main changes the following, all in run 23's layout:
 
 - The RTL: the replay queue (3169dce), five defects at the ports and one
   of the transfer loop, each with a bench case that fails before its
@@ -59,42 +61,42 @@ commit, so nothing of that kind stays outside the build.
 ## Targets and results
 
 The following table gives each target against the measured figure of run
-22, the clean-checkout build of main (runs/22_layout.rst).
+23, the clean-checkout build of main (runs/23_layout.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +21.6 ps setup, on dec_ready to a clock-gate enable of the output FIFO | run 22, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +10.6 ps at FF | run 22, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | **6 pins over at SS, worst 67.2 ps** (missed); 0 over at TT (worst 45.2 ps) and FF | run 22, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 22, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 22, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 22, `make signoff` (bench, test=workload) |
-| Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 22, `make signoff`; also in CI |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`); on main's RTL only mutant 24 was proved again | run 22, `make signoff`; also in CI |
-| Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 22, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 22, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 22, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | **24 of 324 trunk nets with wire off M6/M7 beyond the allowance** (missed), worst segment 2.79 um, stubs 1.31 um per pin against 1.00 | run 22, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.88%, VSS 2.93% | run 22, `make signoff` |
-| Power, test=workload at TT | none set | 59.57 mW | run 22, `make signoff` |
-| SLVT share of instances | 32% or less | 12.05% of 54,088 logic cells | run 22, `make slvt-share` |
-| Starting utilization | 52% | 52.54% in the outline of the RTL freeze | run 22, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995), 13,250.6 um2 | run 22, `make outline-check`, sign-off goals |
-| Cells (planned 49,000) | 98,000 at most | 34,016 after synthesis, cell area 6,544.8 um2 | run 22, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow, 0 router violations, routing, DRC and LVS checks clean | run 22, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 22, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 22, `make four-state four-state-netlist` |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +21.7 ps setup, on dec_ready to a clock-gate enable of the output FIFO | run 23, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +11.1 ps at FF | run 23, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 57.0 ps at SS, 40.1 ps at TT, 37.6 ps at FF | run 23, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 23, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 23, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 23, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 23, `make signoff` (bench, test=workload) |
+| Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 23, `make signoff`; also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`); on main's RTL only mutant 24 was proved again | run 23, `make signoff`; also in CI |
+| Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 23, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 23, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 23, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | **24 of 324 trunk nets with wire off M6/M7 beyond the allowance** (missed), worst segment 2.79 um, stubs 1.31 um per pin against 1.00 | run 23, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.88%, VSS 2.93% | run 23, `make signoff` |
+| Power, test=workload at TT | none set | 59.57 mW | run 23, `make signoff` |
+| SLVT share of instances | 32% or less | 12.05% of 54,074 logic cells | run 23, `make slvt-share` |
+| Starting utilization | 52% | 52.54% in the outline of the RTL freeze | run 23, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995), 13,250.6 um2 | run 23, `make outline-check`, sign-off goals |
+| Cells (planned 49,000) | 98,000 at most | 34,016 after synthesis, cell area 6,544.0 um2 | run 23, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow and 0 router violations; **sign-off's routing check finds 1 corner-spacing fault on M4** (missed); DRC and LVS checks clean | run 23, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 23, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 23, `make four-state four-state-netlist` |
 
-The timing report of run 22, at the aging derate in both modes, is
-runs/22_timing_report.rst, and its per-net layer report of the clock nets
-is runs/22_layer_report.rst; both are generated from run 22's reports
+The timing report of run 23, at the aging derate in both modes, is
+runs/23_timing_report.rst, and its per-net layer report of the clock nets
+is runs/23_layer_report.rst; both are generated from run 23's reports
 (release 1.2's stand in runs/16_timing_report.rst and
 runs/16_layer_report.rst). The shift sessions give +597.9 ps of setup at
-SS and +10.6 ps of hold at FF. `signoff run --release` on run 22's build
-at d908c11, with its views committed, gave SIGNOFF FAIL with 28 checks
-passed, the rebuilt and record checks among them, and only the
-electrical check failed.
+SS and +11.1 ps of hold at FF. `signoff run --release` on run 23's build
+at 973c9f9, with its views committed, gave SIGNOFF FAIL with 28 checks
+passed, the rebuilt and record checks among them, and only the routing
+check failed.
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization
@@ -102,19 +104,19 @@ with the height 1.3 times the width (specification, section 8.1).
 
 ## Open items
 
-- **Data transition at SS** (sign-off's electrical check): 6 pins over the
-  60 ps limit at SS in both modes in run 22, worst wire31280/A at 67.2 ps
-  and u_tx_path/_1075_/A at 67.1 ps, on the nets of
-  u_tx_path/input_data[5] and its neighbours. The two DRC repair stages
-  reroute about 4,100 nets after the ECO rounds and left 9 pins up to
-  71.0 ps. The last ECO round buffered them, timing its new nets on
-  placement estimates, and the routes came out longer than estimated.
-  Why that part of u_tx_path routes long was not looked into, and no
-  second last round was run. The block is not signed off while this
-  stands.
+- **Corner spacing against a clock trunk** (sign-off's routing check): one
+  fault on M4 at (88.351, 11.364) um between the trunk net
+  clknet_0_u_tx_path/stage_clk and net22970, which the last ECO round
+  rerouted (run 23). The router does not see corner-spacing faults
+  against a held trunk, and no DRC repair stage follows the last round.
+  A repair in the last round's own session (check with the router's
+  checker, route again round keep-outs) stopped with DRT-1231 in its
+  second route (runs/23_trunk_corner_trial.patch, not in the flow). A
+  repair stage in a new session after the last round was not tried. The
+  block is not signed off while this stands.
 - **Clock trunk layers** (the project's layer report, signoff/pending):
   24 of 324 trunk nets keep wire off M6 and M7 beyond the allowance in
-  run 22, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
+  run 23, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
   12.09 um). The flow routes the trunks alone, with M2 to M5 blocked
   outside a window round each trunk pin, and holds
   them while the other nets route, then holds them as FIXED wire in two
@@ -164,7 +166,7 @@ with the height 1.3 times the width (specification, section 8.1).
   the repository runs the reference model's --check (76 cases, all pass,
   by hand); and the pipeline Murphi model takes 334 s at two threads,
   over model.mk's 300 s limit, and passes at its four.
-- Weaknesses of the transfer-loop repair and of run 22: counter_after_core_reset
+- Weaknesses of the transfer-loop repair and of runs 22 and 23: counter_after_core_reset
   sweeps the core reset from one apb_clk edge on which the acknowledge
   rises, over 90 ns (one and a half loops) at one phase of the two clocks,
   and fails in 6 of its 360 starts on the RTL before the repair; the bench
@@ -173,7 +175,9 @@ with the height 1.3 times the width (specification, section 8.1).
   runs this changed a check's outcome only at mixed seed 2, cycles 1845
   and 1846); the four-state check of the final netlist sees scan_out
   unknown in 57 of 400 samples, which it reports as information, where
-  run 20 saw none.
+  run 20 saw none; the last ECO round sizes scan flip-flops only in that
+  round and only by their slew at SS, and nothing in the flow checks the
+  nets that it reroutes for corner faults against a trunk.
 
 ## RTL freeze
 
@@ -198,11 +202,12 @@ joined them before the layout:
 | After a core reset, the first counter read without PSLVERR could return the count from before the reset | cdc_bridge: either reset clears the APB half of the transfer loop, so a request from before the core reset is never captured (4018c64) | test=reset_sweep, counter_after_core_reset (fails on fe30a28 in 6 of 360 starts) |
 
 The RTL of main (4018c64 and b164872, 302dbe3 over 3169dce) has passed
-the bench, coverage and mutants in run 22's sign-off (99.69% of lines,
+the bench, coverage and mutants in run 23's sign-off (99.69% of lines,
 99.59% of branches, 28 of 30 and 20 of 20 mutants) and in `signoff run
 --only lock,design,bench,coverage,mutants` on a clean clone of 5ca9822.
 Both Murphi models (specification, section 5.4) were run on 6499dc4's RTL
-and not again. Its layout is run 22 (runs/22_layout.rst).
+and not again. Its layout is run 23 (runs/23_layout.rst, over run 22 in
+runs/22_layout.rst).
 
 ## Using it
 
@@ -231,10 +236,11 @@ flow/clock_place.tcl after each tree stage, which is off by default (run
 stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
 A clean checkout rebuilt run 07's placement and clock tree byte for byte
 (run 09), and runs 13 and 16 rebuilt release 1.1's layout with every stage
-log and view equal to run 12's. Run 22 took 4 h 54 min from an empty
-build/ to the end of the own checks on this machine, with bench trials
-and CI rehearsals sharing it, and its flow stages 15,883 s, most of it in
-detailed routing, the ECO rounds and the DRC repair stages.
+log and view equal to run 12's. Run 23's stages took 16,206 s from
+synthesis to the views, most of it in detailed routing, the ECO rounds and
+the DRC repair stages, and its final DEF equals that of a rerun of its last
+stages on run 22's database. Its make was held for 100 minutes between
+stages, so its wall time of 6 h 11 min says little.
 
 ## Sign-off and own checks
 

@@ -53,8 +53,12 @@ set electrical_misses [regexp -all {VIOLATED} $electrical]
 puts "eco: $electrical_misses slew, capacitance or fanout violations on the route"
 incr misses $electrical_misses
 
+# The names of the nets that the round changed go to a file, which the
+# checks after the last round read (flow/corner_check.tcl).
+set changed_file $flow_dir/${eco_output}_changed.txt
 if {$misses == 0} {
   puts "eco: nothing to repair"
+  close [open $changed_file w]
   file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
   exit 0
 }
@@ -181,7 +185,7 @@ check_placement -verbose
 # Route the changed nets
 # ============================================================================
 
-set changed 0
+set changed {}
 set after [net_prints]
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -189,10 +193,15 @@ dict for {name pins} $after {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
+    lappend changed $name
   }
 }
-puts "eco: $changed nets changed, their wires dropped"
+puts "eco: [llength $changed] nets changed, their wires dropped"
+set channel [open $changed_file w]
+foreach name [lsort $changed] {
+  puts $channel $name
+}
+close $channel
 global_route -end_incremental -congestion_report_file $flow_dir/${eco_output}_congestion.rpt
 # The routed clock trunks are held as fixed wire, so that the router's
 # repair does not move them off M6 and M7 (specification 9.1). A trunk net
@@ -212,7 +221,9 @@ detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -verbose 1
 set route_violations [detailed_route_num_drvs]
 puts "eco: $route_violations router violations after the incremental route"
 trunk_release $held_trunks $held_pins
-# No DRC repair stage follows the last round, so it must end clean.
+# The router's own count must end clean after the last round; the stages
+# of flow/corner_check.tcl then look for the faults against the held
+# trunks that it does not count.
 if {$eco_last && $route_violations > 0} {
   error "eco: $route_violations router violations remain after the last round, see $flow_dir/${eco_output}_drc.rpt"
 }

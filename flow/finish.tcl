@@ -6,7 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 set script_dir [file dirname [info script]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-read_db $flow_dir/5_7_eco.odb
+read_db $flow_dir/5_8_repair.odb
 source $script_dir/corners.tcl
 source $script_dir/optimization.tcl
 source $script_dir/supplies.tcl

@@ -229,7 +229,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco.spef $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-eco: $(FLOW_DIR)/5_7_eco.odb
+eco: $(FLOW_DIR)/5_8_repair.odb
 
 # ============================================================================
 # Final database, GDS and views
@@ -267,7 +267,35 @@ $(FLOW_DIR)/5_6_repair.spef: $(FLOW_DIR)/5_6_repair.odb $(FLOW_STAMPS)/extract.s
 $(FLOW_DIR)/5_7_eco.odb: $(FLOW_DIR)/5_6_repair.odb $(FLOW_DIR)/5_6_repair.spef $(FLOW_STAMPS)/eco.sha
 	$(call openroad_stage,flow/eco.tcl,5_7_eco,$(ROUTE_THREADS),ECO_INPUT=5_6_repair ECO_OUTPUT=5_7_eco ECO_LAST=1)
 
-$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_7_eco.odb $(FLOW_STAMPS)/finish.sha
+# The last round routes with the trunks held, and the router does not judge
+# corner spacing against them. Three sessions follow it: the router's
+# checker over the nets that the round changed, with the nets in faults
+# against a trunk unrouted and keep-outs beside the faults
+# (flow/corner_check.tcl); their route round the keep-outs
+# (flow/corner_keepout.tcl); a fresh route of what is left and the checker
+# again, which stops the make on any fault against a trunk
+# (flow/corner_repair.tcl).
+CORNER_INPUTS = flow/trunk_corner.tcl flow/trunk_fix.tcl flow/trunk_route.tcl flow/corners.tcl flow/supplies.tcl $(LONGLIFE_TCL)
+
+$(FLOW_STAMPS)/corner_check.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/corner_check.tcl $(CORNER_INPUTS),)
+
+$(FLOW_STAMPS)/corner_keepout.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/corner_keepout.tcl $(CORNER_INPUTS),)
+
+$(FLOW_STAMPS)/corner_repair.sha: FORCE $(LONGLIFE_TCL)
+	$(call content_stamp,flow/corner_repair.tcl $(CORNER_INPUTS),)
+
+$(FLOW_DIR)/5_8_check.odb: $(FLOW_DIR)/5_7_eco.odb $(FLOW_STAMPS)/corner_check.sha
+	$(call openroad_stage,flow/corner_check.tcl,5_8_check,$(ROUTE_THREADS))
+
+$(FLOW_DIR)/5_8_keepout.odb: $(FLOW_DIR)/5_8_check.odb $(FLOW_STAMPS)/corner_keepout.sha
+	$(call openroad_stage,flow/corner_keepout.tcl,5_8_keepout,$(ROUTE_THREADS))
+
+$(FLOW_DIR)/5_8_repair.odb: $(FLOW_DIR)/5_8_keepout.odb $(FLOW_STAMPS)/corner_repair.sha
+	$(call openroad_stage,flow/corner_repair.tcl,5_8_repair,$(ROUTE_THREADS))
+
+$(FINAL_OUTPUTS) &: $(FLOW_DIR)/5_8_repair.odb $(FLOW_STAMPS)/finish.sha
 	$(call openroad_stage,flow/finish.tcl,6_finish,$(ROUTE_THREADS))
 
 # The GDS is streamed with the platform's layer map and the kit's cells.

@@ -26,7 +26,7 @@ endif
 FLOW_LOGS   = $(FLOW_DIR)/logs
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place cts route eco final gds views ci-flow check-floorplan check-floorplan-fault power-sources flow-clean FORCE
+.PHONY: synth floorplan place cts route eco final gds views ci-flow check-floorplan check-floorplan-fault check-corner-fault power-sources flow-clean FORCE
 
 # ---------------------------------------------------------------- stamps
 # A stage reruns when the content of its scripts, sources or settings
@@ -380,6 +380,35 @@ check-floorplan-fault: $(CHECK_DB)
 	  echo "check_floorplan passed a turned macro"; exit 1; \
 	else \
 	  grep -E '^FAIL' $(FLOW_DIR)/fault/check.log; echo "check_floorplan failed the turned macro, as it must"; \
+	fi
+
+# The check after the last round must fail on the last round's database
+# when nothing repairs it: the first stage runs with an empty list of
+# changed nets (so it unroutes nothing), and the last stage then checks
+# the nets that the round did change. On a database with a fault against
+# a trunk (run 23's, which the flow repeats up to 5_7_eco) it must stop.
+# It reads a finished build and builds nothing, so that it can run beside
+# a make in the same build folder.
+CORNER_FAULT_DIR ?= $(FLOW_DIR)/corner_fault
+check-corner-fault:
+	@test -f $(FLOW_DIR)/5_7_eco.odb -a -f $(FLOW_DIR)/5_7_eco_changed.txt -a -f $(LONGLIFE_TCL) \
+	  || { echo "check-corner-fault: no last-round database in $(FLOW_DIR)"; exit 1; }
+	@rm -rf $(CORNER_FAULT_DIR) && mkdir -p $(CORNER_FAULT_DIR)
+	@cp $(FLOW_DIR)/5_7_eco.odb $(CORNER_FAULT_DIR)/5_7_eco.odb
+	@: > $(CORNER_FAULT_DIR)/5_7_eco_changed.txt
+	@FLOW_DIR=$(CORNER_FAULT_DIR) LONGLIFE_TCL=$(LONGLIFE_TCL) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/corner_check.tcl > $(CORNER_FAULT_DIR)/check.log 2>&1 \
+	  || { tail -n 20 $(CORNER_FAULT_DIR)/check.log; exit 1; }
+	@mv $(CORNER_FAULT_DIR)/5_8_check.odb $(CORNER_FAULT_DIR)/5_8_keepout.odb
+	@cp $(FLOW_DIR)/5_7_eco_changed.txt $(CORNER_FAULT_DIR)/5_8_keepout_nets.txt
+	@if FLOW_DIR=$(CORNER_FAULT_DIR) LONGLIFE_TCL=$(LONGLIFE_TCL) \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/corner_repair.tcl > $(CORNER_FAULT_DIR)/repair.log 2>&1; then \
+	  echo "corner_repair passed a database with no repair"; exit 1; \
+	elif grep -q 'faults against a trunk left' $(CORNER_FAULT_DIR)/repair.log; then \
+	  grep -E '^corner_repair: (fault against|[0-9]+ nets checked)' $(CORNER_FAULT_DIR)/repair.log; \
+	  echo "corner_repair failed the unrepaired database, as it must"; \
+	else \
+	  tail -n 20 $(CORNER_FAULT_DIR)/repair.log; echo "corner_repair stopped for another reason"; exit 1; \
 	fi
 
 ci-flow: $(FLOW_PLACED_DB)

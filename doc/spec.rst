@@ -689,6 +689,20 @@ therefore routed in a pass of their own before any other net
   repairs any slew, capacitance, setup or hold miss that the rerouting of
   the two stages left, and stops on any router violation of its
   incremental route.
+- The last ECO round routes the nets that it changed with the trunks held
+  as special wire, so three stages, each in a new openroad session,
+  follow it. The first (flow/corner_check.tcl, stage 5_8_check) runs the
+  router's checker, with the trunks as routed wire, over the wire of every
+  net that the round changed, grown by 2 um. Each net in a fault against a
+  trunk loses its wire, and each trunk shape on M2 to M5 within 1 um of
+  the fault gets a keep-out grown as above. The second
+  (flow/corner_keepout.tcl, stage 5_8_keepout) routes those nets round the
+  keep-outs with the trunks as FIXED wire (16 router iterations at most),
+  takes the keep-outs out and unroutes each net left in a fault. The third
+  (flow/corner_repair.tcl, stage 5_8_repair) routes what is left without
+  keep-outs, turns the trunks back to routed wire, runs the checker again
+  over the same nets and those routed again, prints each fault, and stops
+  on any router violation, any moved trunk or any fault against a trunk.
 
 A trunk net thus reaches each of its pins by a via stack and a short stub
 inside the pin's window. Windows cut back between the pins of one net

@@ -15,16 +15,16 @@ The picture is the final layout of run 23 (build/flow/6_final.def), drawn
 by flow/layout_image.py: the six soft-buffer macros in two columns, the
 parity macro in the south-west, and the M1 to M7 wiring.
 
-**Main is laid out but not signed off.** Run 23, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty build/
-(runs/23_layout.rst), laid out the RTL of the five port repairs and the
-transfer-loop change with the last ECO round of 5d8eb4e. Its sign-off run
-gave SIGNOFF FAIL with 26 checks passed. The routing check found one
-corner-spacing fault on M4 between the clock trunk net
-clknet_0_u_tx_path/stage_clk and a net that the last ECO round rerouted,
-and the rebuilt check compared run 22's views, which views/ held until
-run 23's were committed (973c9f9). The data transition misses of run 22
-are gone (0 pins over, worst 57.0 ps at SS). Setup is +21.7 ps at SS and
+**Main is not signed off.** The last finished layout is run 23, `make
+signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build/
+(runs/23_layout.rst), of main's RTL with the flow of 5d8eb4e. Its
+sign-off gave SIGNOFF FAIL: the routing check found one corner-spacing
+fault on M4 between the clock trunk net clknet_0_u_tx_path/stage_clk and
+a net that the last ECO round rerouted, and every other check passed once
+its views were committed (973c9f9). The flow has since gained three
+stages after the last ECO round that find and repair such faults
+(3669193); no layout of that flow has finished yet. In run 23, data
+transition is 0 pins over (worst 57.0 ps at SS), setup +21.7 ps at SS and
 hold +11.1 ps at FF, the outline is the one fixed at the RTL freeze, and
 the clock skew at SS is 56 ps. The layer report of the clock trunks
 still fails (signoff/pending, section "Open items"). The latest release
@@ -51,12 +51,24 @@ Against release 1.2, main changes the following, all in run 23's layout:
   in hand. The last round also sizes up each scan flip-flop whose output
   net is over that target, since the resizer may not size scan flops
   (5d8eb4e, runs/23_layout.rst).
+- Three stages follow the last ECO round, since it routes with the trunks
+  held and the router does not judge corner spacing against them
+  (3669193; specification, section 9.1): the router's checker over the
+  area of every net that the round changed, a route of each net in a
+  fault against a trunk round keep-outs on the trunk wire beside it, and
+  a fresh route of what is left with the checker run again, which stops
+  the make on any fault against a trunk left. `make check-corner-fault`
+  runs the last stage on a finished build's last-round database with
+  nothing repaired, where it must stop.
 - flow/clock_place.tcl can place the trunk cells clear of the M6 strap
   pairs (CLOCK_PLACE=1, off by default, run 17).
 
 No ECO or metal-change scripts or patches were made for the layouts of
 releases 1.0 to 1.2. Their stages are those of the flow at each release
-commit, so nothing of that kind stays outside the build.
+commit. One patch stays outside the build and CI:
+runs/23_trunk_corner_trial.patch, a repair of faults against a trunk
+inside the last ECO round's own session, which applies to flow/eco.tcl
+at 5d8eb4e; the flow does not use it.
 
 ## Targets and results
 
@@ -104,16 +116,12 @@ with the height 1.3 times the width (specification, section 8.1).
 
 ## Open items
 
-- **Corner spacing against a clock trunk** (sign-off's routing check): one
-  fault on M4 at (88.351, 11.364) um between the trunk net
-  clknet_0_u_tx_path/stage_clk and net22970, which the last ECO round
-  rerouted (run 23). The router does not see corner-spacing faults
-  against a held trunk, and no DRC repair stage follows the last round.
-  A repair in the last round's own session (check with the router's
-  checker, route again round keep-outs) stopped with DRT-1231 in its
-  second route (runs/23_trunk_corner_trial.patch, not in the flow). A
-  repair stage in a new session after the last round was not tried. The
-  block is not signed off while this stands.
+- **Routing** (sign-off's routing check): the last finished layout, run
+  23, has one corner-spacing fault on M4 at (88.351, 11.364) um between
+  the trunk net clknet_0_u_tx_path/stage_clk and net22970, which its last
+  ECO round rerouted. The stages that now follow that round (5_8_check,
+  5_8_keepout, 5_8_repair) have not yet run in a full layout, so the
+  block is not signed off.
 - **Clock trunk layers** (the project's layer report, signoff/pending):
   24 of 324 trunk nets keep wire off M6 and M7 beyond the allowance in
   run 23, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
@@ -176,8 +184,14 @@ with the height 1.3 times the width (specification, section 8.1).
   and 1846); the four-state check of the final netlist sees scan_out
   unknown in 57 of 400 samples, which it reports as information, where
   run 20 saw none; the last ECO round sizes scan flip-flops only in that
-  round and only by their slew at SS, and nothing in the flow checks the
-  nets that it reroutes for corner faults against a trunk.
+  round and only by their slew at SS.
+- Weaknesses of the checks after the last round: the router's checker
+  runs only within 2 um of the wire of each net that the round changed,
+  so a neighbour that the router's repair rerouted further away is not
+  checked; faults of the checker that name no trunk are printed but do
+  not stop the make (sign-off's routing check judges them); and the nets
+  that the DRC repair stages reroute are not checked this way, but only
+  routed round keep-outs.
 
 ## RTL freeze
 
@@ -225,6 +239,7 @@ platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and KLayout.
 | `make copy-views` | Copies the LEF and the three Liberty views into views/, where they are committed and sign-off's rebuilt check compares them |
 | `make timing-report` | Setup at SS, hold at FF and both at TT in both modes on the final layout's extraction, one session each, into build/flow/reports/ |
 | `make checks` | The project's own measurements on the final layout: scan shift, four-state (RTL and netlist), clock tree (SS, TT and FF, func and shift), trunk layers, SLVT, outline |
+| `make check-corner-fault` | The last corner stage on a finished build's last-round database with nothing repaired, where it must stop |
 | `make checks-selftest` | Each own check, and the long-life set-up with its clock-gate Liberty copy, on a broken copy, where it must fail |
 | `make model` | The two Murphi models (outside CI) |
 | `make equiv` | Proofs that mutants 8 and 24 change no port (SBY, smtbmc z3, about an hour, outside CI) |

@@ -15,4 +15,4 @@ harq_engine,power_mw,59.5702
 harq_engine,setup_slack_ns,0.02171
 harq_engine,synth_cells,34016
 harq_engine,timed_endpoints,23372
-harq_engine,wire_length_um,248064
+harq_engine,wire_length_um,248065

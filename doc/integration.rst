@@ -21,18 +21,17 @@ interface document, and the internal design in the specification.
 The figures below come from run 22 unless a section names another run.
 Run 22 is one `make signoff` from an empty build/ in a clean checkout. It
 laid out the RTL with the port repairs and the change to the transfer
-loop, so the replay queue is now part of the layout. Run 23 laid out the
-same RTL again from an empty build/, with the last ECO round sizing up
-nine scan flip-flops whose outputs were slow, and its Liberty views are
-the ones in views/. Its clock arrivals are within 0.01 ps of run 22's,
-setup at SS is +21.7 ps against +21.6 ps, hold at FF +11.1 ps against
-+10.6 ps, and the largest distance of a core_clk port register from the
-mean arrival at SS is 28.9 ps against 28.4 ps. Its sign-off ended with
-SIGNOFF FAIL. The electrical check passed (worst pin 57.0 ps at SS), and
-the routing check found one corner-spacing fault on M4 between a clock
-trunk and a signal net. The project's layer report of the clock trunks
-also still fails, so the block is not signed off. Section 10 lists what
-is still open.
+loop, so the replay queue is now part of the layout. Run 24 laid out the
+same RTL again from an empty build/, at one commit (3669193), with the
+last ECO round sizing up nine scan flip-flops whose outputs were slow and
+three stages after it that check and repair faults against the clock
+trunks; its Liberty views are the ones in views/. Its setup at SS is
++21.7 ps against +21.6 ps in run 22, hold at FF +11.1 ps against
++10.6 ps, and its clock insertion, skew and tree pin slew at SS (288, 56
+and 29 ps) equal run 22's. Its sign-off passed every check once its views
+were committed, and `signoff run --release` on its build gave SIGNOFF
+PASS. The project's layer report of the clock trunks still fails.
+Section 10 lists what is still open.
 
 2 Outline and pins
 ==================
@@ -455,18 +454,14 @@ Protocol                The protocol model checks two processes with two faults 
                         lost entirely and the next one loses its beat 0 (specification, section 5.4).
 ======================  ======================================================================================
 
-The following table lists what run 23 leaves open. The trunk item
+The following table lists what run 24 leaves open. The trunk item
 stands in signoff/pending with its figure.
 
 ==============================  ==============================================================  ==============
-Item                            Run 23                                                          Limit
+Item                            Run 24                                                          Limit
 ==============================  ==============================================================  ==============
 Clock trunks on M6 and M7       24 of 324 trunk nets keep wire off M6 and M7 beyond the         none off
                                 allowance, worst segment 2.79 um (the project's layer
                                 report; 82 of 328 in release 1.2, runs/12_trunk_route.rst
                                 and runs/17_trunk_cells.rst)
-Routing                         One corner-spacing fault on M4 at (88.351, 11.364) um           no fault
-                                between the trunk net clknet_0_u_tx_path/stage_clk and
-                                net22970, rerouted by the last ECO round (sign-off's
-                                routing check, runs/23_layout.rst)
 ==============================  ==============================================================  ==============

@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 23_trial,2026-12-29,5d8eb4e,"5_7_eco, finish and views rerun by hand on run 22 5_6_repair in a copy of its build; signoff run --only the layout checks",21.9,0.0,11.1,0,0,6545,"9 SDFHx1 sized up and 10 buffers; electrical 13 of 13 pass (run 22: 6 pins, 67.2 ps); routing fails 1 Corner Spacing on M4 between clknet_0_u_tx_path/stage_clk and a rerouted net; goals fail only for the bench figures not in the run"
 23_layout,2026-12-29,e3da1ed to 5d8eb4e,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone (fast-forwarded to 5d8eb4e during 5_2_trunks; make held 100 min between stages),21.7,0.0,11.1,0,1,6544,SIGNOFF FAIL 26 passed: routing 1 Corner Spacing on M4 (clknet_0_u_tx_path/stage_clk and net22970); rebuilt (views copied afterwards in 973c9f9); electrical pass (worst 57.0 ps at SS); own checks pass but the layer report (24 of 324); core_clk SS 288/56/29 ps; IR VDD 1.88% VSS 2.93%; 59.57 mW
 23_release,2026-12-29,973c9f9,signoff run --release on run 23 build with its views committed,21.7,0.0,11.1,0,1,6544,SIGNOFF FAIL 28 passed incl. rebuilt and record; failed: routing (1 Corner Spacing on M4)
+24_layout,2026-12-29,3669193,make signoff SIGNOFF_ARGS=--record from an empty build/ in a clean clone at one commit (no fast-forward and no stop),21.7,0.0,11.1,0,0,6544,"SIGNOFF FAIL 27 passed: only rebuilt (views copied afterwards in f619178); routing 6 of 6 pass; 5_8_check found 1 fault against a trunk (Corner Spacing M4, clknet_0_u_tx_path/stage_clk and net22970) and 5_8_repair 0 left; electrical pass (worst 57.0 ps at SS); own checks pass but the layer report (24 of 324); core_clk SS 288/56/29 ps; IR VDD 1.88% VSS 2.93%; 59.57 mW; 17,265 s of stages, 5 h 11 min wall"
+24_corner_fault,2026-12-29,abec4ce,make check-corner-fault on run 24 build (first corner stage with no changed nets; last stage on the 58 changed nets),,,,,1,,"corner_repair stopped on 1 fault against a trunk (Corner Spacing M4, clknet_0_u_tx_path/stage_clk and net22970), as it must"
+24_release,2026-12-29,f619178,signoff run --release on run 24 build with its views committed,21.7,0.0,11.1,0,0,6544,SIGNOFF PASS 29 passed incl. rebuilt and record

@@ -11,28 +11,25 @@ two more sent for each far-end NACK. It is one flat level on ASAP7 at
 
 ![Routed layout](doc/img/layout.png)
 
-The picture is the final layout of run 23 (build/flow/6_final.def), drawn
+The picture is the final layout of run 24 (build/flow/6_final.def), drawn
 by flow/layout_image.py: the six soft-buffer macros in two columns, the
 parity macro in the south-west, and the M1 to M7 wiring.
 
-**Main is not signed off.** The last finished layout is run 23, `make
-signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build/
-(runs/23_layout.rst), of main's RTL with the flow of 5d8eb4e. Its
-sign-off gave SIGNOFF FAIL: the routing check found one corner-spacing
-fault on M4 between the clock trunk net clknet_0_u_tx_path/stage_clk and
-a net that the last ECO round rerouted, and every other check passed once
-its views were committed (973c9f9). The flow has since gained three
-stages after the last ECO round that find and repair such faults
-(3669193); no layout of that flow has finished yet. In run 23, data
-transition is 0 pins over (worst 57.0 ps at SS), setup +21.7 ps at SS and
-hold +11.1 ps at FF, the outline is the one fixed at the RTL freeze, and
-the clock skew at SS is 56 ps. The layer report of the clock trunks
+**Main is signed off.** Run 24, `make signoff SIGNOFF_ARGS=--record`
+at 3669193 from a clean clone with an empty build/ (runs/24_layout.rst),
+laid out main's RTL with the checks after the last ECO round. Its
+sign-off passed every check but rebuilt, which compared the views that
+views/ held until run 24's were committed (f619178); `signoff run
+--release` on its build at f619178 then gave SIGNOFF PASS. Setup is
++21.7 ps at SS and hold +11.1 ps at FF, data transition is 0 pins over
+(worst 57.0 ps at SS), the outline is the one fixed at the RTL freeze,
+and the clock skew at SS is 56 ps. The layer report of the clock trunks
 still fails (signoff/pending, section "Open items"). The latest release
 is harq_engine 1.2, commit 0c05cd5 (run 16), with SIGNOFF PASS and the
 same layer-report item open; 1.1 is c51e6a7 (runs 12 and 13) and 1.0 is
 ac22060 (run 10).
 
-Against release 1.2, main changes the following, all in run 23's layout:
+Against release 1.2, main changes the following, all in run 24's layout:
 
 - The RTL: the replay queue (3169dce), five defects at the ports and one
   of the transfer loop, each with a bench case that fails before its
@@ -57,9 +54,11 @@ Against release 1.2, main changes the following, all in run 23's layout:
   area of every net that the round changed, a route of each net in a
   fault against a trunk round keep-outs on the trunk wire beside it, and
   a fresh route of what is left with the checker run again, which stops
-  the make on any fault against a trunk left. `make check-corner-fault`
-  runs the last stage on a finished build's last-round database with
-  nothing repaired, where it must stop.
+  the make on any fault against a trunk left. In run 24 the first stage
+  found one such fault and the last found none left. `make
+  check-corner-fault` runs the last stage on a finished build's
+  last-round database with nothing repaired, where it must stop; on run
+  24's build it stopped on that fault.
 - flow/clock_place.tcl can place the trunk cells clear of the M6 strap
   pairs (CLOCK_PLACE=1, off by default, run 17).
 
@@ -73,42 +72,41 @@ at 5d8eb4e; the flow does not use it.
 ## Targets and results
 
 The following table gives each target against the measured figure of run
-23, the clean-checkout build of main (runs/23_layout.rst).
+24, the clean-checkout build of main (runs/24_layout.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +21.7 ps setup, on dec_ready to a clock-gate enable of the output FIFO | run 23, `make signoff` |
-| Hold at every corner, both modes | 0 ps or more | +11.1 ps at FF | run 23, `make signoff` |
-| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 57.0 ps at SS, 40.1 ps at TT, 37.6 ps at FF | run 23, `make signoff` |
-| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 23, `make signoff` (bench, test=workload) |
-| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 23, `make signoff` (bench, test=workload) |
-| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 23, `make signoff` (bench, test=workload) |
-| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 23, `make signoff` (bench, test=workload) |
-| Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 23, `make signoff`; also in CI |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`); on main's RTL only mutant 24 was proved again | run 23, `make signoff`; also in CI |
-| Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 23, `make clock-check` |
-| Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 23, `make clock-check` |
-| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 23, `make clock-check` |
-| Clock trunks on M6 and M7 | every trunk net | **24 of 324 trunk nets with wire off M6/M7 beyond the allowance** (missed), worst segment 2.79 um, stubs 1.31 um per pin against 1.00 | run 23, `make layer-report` |
-| Static IR drop per rail | 3% or less | VDD 1.88%, VSS 2.93% | run 23, `make signoff` |
-| Power, test=workload at TT | none set | 59.57 mW | run 23, `make signoff` |
-| SLVT share of instances | 32% or less | 12.05% of 54,074 logic cells | run 23, `make slvt-share` |
-| Starting utilization | 52% | 52.54% in the outline of the RTL freeze | run 23, `make outline-check` |
-| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995), 13,250.6 um2 | run 23, `make outline-check`, sign-off goals |
-| Cells (planned 49,000) | 98,000 at most | 34,016 after synthesis, cell area 6,544.0 um2 | run 23, `make signoff` |
-| Routing, signals on M1 to M7 | no overflow, no violation | no overflow and 0 router violations; **sign-off's routing check finds 1 corner-spacing fault on M4** (missed); DRC and LVS checks clean | run 23, `make signoff` |
-| Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 23, `make scan-sim` |
-| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 23, `make four-state four-state-netlist` |
+| core_clk at SS with OCV, aging and uncertainty | 1.0 GHz | +21.7 ps setup, on dec_ready to a clock-gate enable of the output FIFO | run 24, `make signoff` |
+| Hold at every corner, both modes | 0 ps or more | +11.1 ps at FF | run 24, `make signoff` |
+| Data transition at SS, TT and FF | 60 ps | 0 pins over, worst 57.0 ps at SS, 40.1 ps at TT, 37.6 ps at FF | run 24, `make signoff` |
+| Replay latency, last west beat to first decoder beat | 6 cycles or fewer | 5 | run 24, `make signoff` (bench, test=workload) |
+| Verdict to ACK/NACK at the west edge | 4 cycles or fewer | 3 | run 24, `make signoff` (bench, test=workload) |
+| Decoder feed, uncontended | 1,000 rows per kcycle | 1,000 | run 24, `make signoff` (bench, test=workload) |
+| Modulator stream with NACKs | 1,000 beats per kcycle | 1,000 | run 24, `make signoff` (bench, test=workload) |
+| Coverage | 90% of lines and branches | 99.69% of lines, 99.59% of branches | run 24, `make signoff`; also in CI |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 100% of control (20 of 20); survivors 8 and 24, proved invisible at the ports on 6499dc4's RTL (`make equiv`); on main's RTL only mutant 24 was proved again | run 24, `make signoff`; also in CI |
+| Clock insertion delay, every corner and mode | 350 ps or less | 288 ps at SS, 227 at TT, 197 at FF | run 24, `make clock-check` |
+| Clock skew, every corner and mode | 80 ps or less | 56 ps at SS, 45 at TT, 40 at FF | run 24, `make clock-check` |
+| Clock tree pin transition | 35 ps or less | worst 29 ps at SS, 26 at TT, 25 at FF | run 24, `make clock-check` |
+| Clock trunks on M6 and M7 | every trunk net | **24 of 324 trunk nets with wire off M6/M7 beyond the allowance** (missed), worst segment 2.79 um, stubs 1.31 um per pin against 1.00 | run 24, `make layer-report` |
+| Static IR drop per rail | 3% or less | VDD 1.88%, VSS 2.93% | run 24, `make signoff` |
+| Power, test=workload at TT | none set | 59.57 mW | run 24, `make signoff` |
+| SLVT share of instances | 32% or less | 12.05% of 54,074 logic cells | run 24, `make slvt-share` |
+| Starting utilization | 52% | 52.54% in the outline of the RTL freeze | run 24, `make outline-check` |
+| Outline, height over width | 1.3 | core 95.580 x 124.200 um (1.2994), die 100.980 x 131.220 um (1.2995), 13,250.6 um2 | run 24, `make outline-check`, sign-off goals |
+| Cells (planned 49,000) | 98,000 at most | 34,016 after synthesis, cell area 6,544.0 um2 | run 24, `make signoff` |
+| Routing, signals on M1 to M7 | no overflow, no violation | no overflow and 0 router violations; sign-off's routing, DRC and LVS checks clean | run 24, `make signoff` |
+| Scan | 16 chains, each shifts | 16 chains, 5,261 flops, 273 to 333 each, all pass | run 24, `make scan-sim` |
+| Control outputs after reset | none unknown | 0 of 9 on the RTL and on the final netlist | run 24, `make four-state four-state-netlist` |
 
-The timing report of run 23, at the aging derate in both modes, is
-runs/23_timing_report.rst, and its per-net layer report of the clock nets
-is runs/23_layer_report.rst; both are generated from run 23's reports
+The timing report of run 24, at the aging derate in both modes, is
+runs/24_timing_report.rst, and its per-net layer report of the clock nets
+is runs/24_layer_report.rst; both are generated from run 24's reports
 (release 1.2's stand in runs/16_timing_report.rst and
 runs/16_layer_report.rst). The shift sessions give +597.9 ps of setup at
-SS and +11.1 ps of hold at FF. `signoff run --release` on run 23's build
-at 973c9f9, with its views committed, gave SIGNOFF FAIL with 28 checks
-passed, the rebuilt and record checks among them, and only the routing
-check failed.
+SS and +11.1 ps of hold at FF. `signoff run --release` on run 24's build
+at f619178, with its views committed, gave SIGNOFF PASS with 29 checks
+passed, the rebuilt, routing and record checks among them.
 
 The outline for the limits is the one above: core 95.580 x 124.200 um at
 (2.700, 3.510) and die 100.980 x 131.220 um, from 52% starting utilization
@@ -116,15 +114,9 @@ with the height 1.3 times the width (specification, section 8.1).
 
 ## Open items
 
-- **Routing** (sign-off's routing check): the last finished layout, run
-  23, has one corner-spacing fault on M4 at (88.351, 11.364) um between
-  the trunk net clknet_0_u_tx_path/stage_clk and net22970, which its last
-  ECO round rerouted. The stages that now follow that round (5_8_check,
-  5_8_keepout, 5_8_repair) have not yet run in a full layout, so the
-  block is not signed off.
 - **Clock trunk layers** (the project's layer report, signoff/pending):
   24 of 324 trunk nets keep wire off M6 and M7 beyond the allowance in
-  run 23, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
+  run 24, worst segment 2.79 um (82 of 328 in release 1.2, worst segment
   12.09 um). The flow routes the trunks alone, with M2 to M5 blocked
   outside a window round each trunk pin, and holds
   them while the other nets route, then holds them as FIXED wire in two
@@ -135,7 +127,8 @@ with the height 1.3 times the width (specification, section 8.1).
   of 328 at the trunk pass, but with that placement the keep-out stage
   stopped with DRT-1231 on a pin away from every trunk, and its cause in
   the placement was not found (runs/17_trunk_cells.rst). The target is
-  still missed after this fifth method, and the block is not signed off.
+  still missed after this fifth method, and the item stays open in
+  signoff/pending.
 - **Equivalence proofs on main's RTL.** `make equiv` proves both
   survivors on 6499dc4's RTL (mutant 24 in 159 s, mutant 8 in 4,163 s)
   once mutant 8's miter connects the new process_released input and
@@ -189,7 +182,8 @@ with the height 1.3 times the width (specification, section 8.1).
   runs only within 2 um of the wire of each net that the round changed,
   so a neighbour that the router's repair rerouted further away is not
   checked; faults of the checker that name no trunk are printed but do
-  not stop the make (sign-off's routing check judges them); and the nets
+  not stop the make (in run 24 it printed 456 such markers in the areas
+  that it checked, and sign-off's routing check found no fault); and the nets
   that the DRC repair stages reroute are not checked this way, but only
   routed round keep-outs.
 
@@ -216,12 +210,12 @@ joined them before the layout:
 | After a core reset, the first counter read without PSLVERR could return the count from before the reset | cdc_bridge: either reset clears the APB half of the transfer loop, so a request from before the core reset is never captured (4018c64) | test=reset_sweep, counter_after_core_reset (fails on fe30a28 in 6 of 360 starts) |
 
 The RTL of main (4018c64 and b164872, 302dbe3 over 3169dce) has passed
-the bench, coverage and mutants in run 23's sign-off (99.69% of lines,
+the bench, coverage and mutants in run 24's sign-off (99.69% of lines,
 99.59% of branches, 28 of 30 and 20 of 20 mutants) and in `signoff run
 --only lock,design,bench,coverage,mutants` on a clean clone of 5ca9822.
 Both Murphi models (specification, section 5.4) were run on 6499dc4's RTL
-and not again. Its layout is run 23 (runs/23_layout.rst, over run 22 in
-runs/22_layout.rst).
+and not again. Its layout is run 24 (runs/24_layout.rst, over runs 22
+and 23 in runs/22_layout.rst and runs/23_layout.rst).
 
 ## Using it
 
@@ -251,11 +245,11 @@ flow/clock_place.tcl after each tree stage, which is off by default (run
 stage groups run at pinned thread counts (placement 8, tree 4, routing 12).
 A clean checkout rebuilt run 07's placement and clock tree byte for byte
 (run 09), and runs 13 and 16 rebuilt release 1.1's layout with every stage
-log and view equal to run 12's. Run 23's stages took 16,206 s from
+log and view equal to run 12's. Run 24's stages took 17,265 s from
 synthesis to the views, most of it in detailed routing, the ECO rounds and
-the DRC repair stages, and its final DEF equals that of a rerun of its last
-stages on run 22's database. Its make was held for 100 minutes between
-stages, so its wall time of 6 h 11 min says little.
+the DRC repair stages (the three corner stages 1,606 s), and its whole
+`make signoff`, with the sign-off run and the own checks, took 5 h 11 min
+of wall time.
 
 ## Sign-off and own checks
 
